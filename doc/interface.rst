@@ -1,0 +1,420 @@
+Beira-VOQ interface specification
+=================================
+
+Beira-VOQ takes whole packets from one 400G port group on a 512-bit
+valid/ready stream, packs each virtual output queue (VOQ) into a linked list
+of 256-byte cells, asks the fabric scheduler for credit, and sends a cell as
+four 512-bit beats when the scheduler grants it. This note gives what is seen
+at the ports and registers, fully enough to build a testbench from. The
+internal structure is in the Beira-VOQ specification.
+
+``NUM_VOQ`` is the number of queues, a parameter between 48 and 64. Queues are
+numbered 0 to ``NUM_VOQ`` - 1. The block holds 256 cells of 256 bytes.
+
+Conventions
+-----------
+
+- All ports except the AXI4-Lite channels are sampled and driven on the rising
+  edge of ``clk``. The AXI4-Lite channels are sampled and driven on the rising
+  edge of ``s_axi_aclk``, which the block drives.
+- A transfer on a valid/ready pair happens at a rising edge at which both are
+  high. Edge n+1 is the rising edge that follows edge n.
+- "The cycle after edge n" is the clock period that edge n starts.
+- Bytes are numbered from zero. Byte k of a 512-bit beat is bits
+  ``8k+7`` to ``8k``.
+- Every output is driven from a flop. When an output's valid is low, the data
+  outputs of that channel are zero.
+
+Ports
+-----
+
+Clock, reset and test
+~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ====== ==================================================
+Port           Dir   Width  Description
+============== ===== ====== ==================================================
+clk            in    1      Core clock, 1.125 GHz (889 ps)
+rst_n          in    1      Core reset, active low, asynchronous to ``clk``
+scan_mode      in    1      0 in functional mode, 1 in scan shift
+scan_en        in    1      Scan enable; 0 in functional mode
+scan_in        in    16     Scan chain inputs, one per chain
+scan_out       out   16     Scan chain outputs; 0 in functional mode
+============== ===== ====== ==================================================
+
+Ingress
+~~~~~~~
+
+============== ===== ====== ==================================================
+Port           Dir   Width  Description
+============== ===== ====== ==================================================
+in_valid       in    1      A beat is offered
+in_ready       out   1      The block takes the beat at this edge
+in_data        in    512    Beat data, byte 0 in bits 7 to 0
+in_sop         in    1      First beat of a packet
+in_eop         in    1      Last beat of a packet
+in_empty       in    6      Unused bytes at the top of a last beat (0 to 63)
+in_voq         in    6      Queue of the packet, read at the first beat
+============== ===== ====== ==================================================
+
+Egress
+~~~~~~
+
+============== ===== ====== ==================================================
+Port           Dir   Width  Description
+============== ===== ====== ==================================================
+eg_valid       out   1      A cell beat is on ``eg_data``
+eg_first       out   1      Beat 0 of a cell
+eg_last        out   1      Beat 3 of a cell
+eg_voq         out   6      Queue of the cell, held for its four beats
+eg_desc        out   64     Cell descriptor, held for its four beats
+eg_data        out   512    Cell bytes 64b to 64b+63 in beat b
+============== ===== ====== ==================================================
+
+The egress has no ready. A grant is the credit for one cell, and the receiver
+must take every beat.
+
+Credit request and grant
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ====== ==================================================
+Port           Dir   Width  Description
+============== ===== ====== ==================================================
+req_valid      out   1      A credit request is offered
+req_ready      in    1      The scheduler takes the request at this edge
+req_data       out   16     Request, see below
+gnt_valid      in    1      A grant for one cell
+gnt_voq        in    6      Queue of the grant
+============== ===== ====== ==================================================
+
+AXI4-Lite
+~~~~~~~~~
+
+All AXI4-Lite ports are on ``s_axi_aclk``, which the block drives. The address
+is 12 bits and the data 32 bits. ``s_axi_awprot`` and ``s_axi_arprot`` are
+ignored.
+
+================ ===== ====== ================================================
+Port             Dir   Width  Description
+================ ===== ====== ================================================
+s_axi_aclk       out   1      AXI clock, ``clk`` divided by two
+s_axi_aresetn    in    1      AXI reset, active low, asynchronous
+s_axi_awvalid    in    1      Write address valid
+s_axi_awready    out   1      Write address ready
+s_axi_awaddr     in    12     Write address
+s_axi_awprot     in    3      Ignored
+s_axi_wvalid     in    1      Write data valid
+s_axi_wready     out   1      Write data ready
+s_axi_wdata      in    32     Write data
+s_axi_wstrb      in    4      Byte enables
+s_axi_bvalid     out   1      Write response valid
+s_axi_bready     in    1      Write response ready
+s_axi_bresp      out   2      Always OKAY (0)
+s_axi_arvalid    in    1      Read address valid
+s_axi_arready    out   1      Read address ready
+s_axi_araddr     in    12     Read address
+s_axi_arprot     in    3      Ignored
+s_axi_rvalid     out   1      Read data valid
+s_axi_rready     in    1      Read data ready
+s_axi_rdata      out   32     Read data
+s_axi_rresp      out   2      Always OKAY (0)
+================ ===== ====== ================================================
+
+Ingress stream
+--------------
+
+A packet is two or more beats. Its first beat has ``in_sop`` high and carries
+the queue in ``in_voq``. Its last beat has ``in_eop`` high and carries
+64 - ``in_empty`` bytes in bytes 0 upwards. Every other beat carries 64 bytes.
+``in_voq`` is read only at a first beat and ``in_empty`` only at a last beat.
+The source may drop ``in_valid`` between any two beats, also inside a packet.
+
+The block appends the bytes of each packet to its queue's byte stream, in the
+order in which the beats are taken. The stream is cut into cells of 256 bytes:
+cell byte i is byte i mod 64 of beat i / 64. A cell holds the end of one
+packet and the start of the next without a gap, so packets are not aligned to
+cells or beats.
+
+The block takes one beat in every cycle while it has room. ``in_ready`` falls
+only when the pipeline is stopped (the cell store is full for a moment or no
+free cell is left) or for one cycle to let a close in (see Closes).
+
+Framing errors
+~~~~~~~~~~~~~~
+
+A broken stream never changes another queue. Each error is counted once in
+its register.
+
+============================== ================================ ==============
+Case                           Outcome                          Counter
+============================== ================================ ==============
+First beat with ``in_voq`` at  The whole packet is dropped, up  ERR_BAD_VOQ
+or above ``NUM_VOQ``           to its last beat or the next
+                               first beat
+One-beat packet: ``in_sop``    The beat is dropped              ERR_SHORT
+and ``in_eop`` together, or a
+first beat followed directly
+by another first beat
+First beat while a packet of   The open packet ends at its last ERR_TRUNCATED
+two or more beats is open      taken byte, and its end slot has
+                               the truncated bit. The new
+                               packet is taken normally
+Beat without ``in_sop`` while  The beat is dropped              ERR_STRAY
+no packet is open
+============================== ================================ ==============
+
+A dropped packet or beat still passes ``in_ready`` like any other beat. With
+``NUM_VOQ`` = 64 every tag is valid, so ERR_BAD_VOQ stays zero.
+
+Closes
+~~~~~~
+
+A queue whose packet ended in the middle of a cell would keep those bytes
+until more traffic arrives. The block therefore closes an idle queue. A close
+ends the queue's open cell with the bytes it has, sets the descriptor's closed
+bit, and starts the queue's next byte at byte 0 of a new cell.
+
+A queue is closed when all of these hold:
+
+- its last taken beat was a last beat, and none of its beats is still inside
+  the block's ingress pipeline,
+- its open cell holds at least one byte,
+- no beat of it has been taken for at least CLOSE_AGE cycles.
+
+A close enters only between packets of the stream, that is, after a last beat
+and before the next first beat, whatever queue they belong to. If a first
+beat is waiting, it waits one cycle (``in_ready`` is low for that cycle). The
+close happens no earlier than CLOSE_AGE cycles after the queue's last taken
+beat and, while the stream stays between packets, no later than
+2 x CLOSE_AGE + 16 cycles after it.
+
+A close and a first beat of the same queue can meet. Whichever enters the
+pipeline first takes effect. If the first beat wins, the close is cancelled
+and the packet continues the open cell. Both outcomes are correct, and the
+testbench must accept both.
+
+Cells and descriptors
+---------------------
+
+A cell ends when it is full (256 bytes) or closed. Only ended cells are
+requested and sent. Each cell goes out as four beats on consecutive cycles,
+with ``eg_first`` on beat 0 and ``eg_last`` on beat 3. Bytes at or past the
+cell's byte count are zero on ``eg_data``. The cells of one queue leave in the
+order of their bytes.
+
+The descriptor ``eg_desc`` is the same on all four beats.
+
+========= ==================================================================
+Bits      Field
+========= ==================================================================
+8:0       Byte count of the cell, 1 to 256
+9         Closed: the cell was ended by a close
+15:10     Zero
+27:16     End slot 0
+39:28     End slot 1
+51:40     End slot 2
+63:52     End slot 3
+========= ==================================================================
+
+An end slot marks a packet end inside the cell. Slots are filled from slot 0
+in byte order, and unused slots are zero. With two-beat packets of at least 65
+bytes no cell holds more than four packet ends.
+
+========= ==================================================================
+Slot bits Field
+========= ==================================================================
+11        Valid
+10        Truncated: the packet was ended by a framing error
+9:8       Zero
+7:0       Cell byte index of the packet's last byte
+========= ==================================================================
+
+Credit requests and grants
+--------------------------
+
+A cell is committed when it has ended and all its bytes, its descriptor and
+its link are in memory. The block counts, per queue, the committed cells that
+it has not yet requested. It sends a request for a queue when that count
+reaches REQ_THRESHOLD, or when the oldest of those cells has waited for
+REQ_AGE cycles (the aged bit), and picks between ready queues in round-robin
+order.
+
+The block never has more than 16 cells requested and not yet sent, over all
+queues (the credit window). A request asks for as many cells as the queue has
+waiting and the window allows, at most 16.
+
+======== ===================================================================
+Bits     Field
+======== ===================================================================
+5:0      Queue
+10:6     Cell count, 1 to 16
+11       Aged: sent because of REQ_AGE while fewer than REQ_THRESHOLD cells
+         were waiting
+15:12    Zero
+======== ===================================================================
+
+``req_data`` holds still while ``req_valid`` is high and ``req_ready`` low,
+and is zero while ``req_valid`` is low. A request is sent once.
+
+A grant gives credit for one cell of ``gnt_voq``. The block sends that
+queue's oldest unsent cell. Grants are served in the order in which they
+arrive, and a grant may come in every cycle. A grant for a queue that has no
+requested and ungranted cell, or a tag at or above ``NUM_VOQ``, is dropped
+and counted in GRANT_DROPS. Because of the credit window a grant that was
+requested is never dropped.
+
+With no cell waiting or being sent, a grant sampled at edge n gives
+``eg_first`` at edge n+5. Under continuous grants, cells leave back to back
+with no idle cycle between them.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses. Address bits 1:0 are ignored.
+Unused bits read as zero. Writes honour ``s_axi_wstrb``. Reads of unmapped
+addresses return zero, and writes to read-only or unmapped addresses are
+ignored. Every response is OKAY.
+
+======= ============== ====== ============ ===================================
+Address Name           Access Reset        Contents
+======= ============== ====== ============ ===================================
+0x000   ID             RO     0x4256_0001  Block identifier and version
+0x004   CONFIG         RO     see text     ``NUM_VOQ`` in 7:0, 256 in 24:16
+0x010   CLOSE_AGE      RW     1024         15:0, cycles of ``clk``
+0x014   REQ_THRESHOLD  RW     4            4:0, cells
+0x018   REQ_AGE        RW     256          15:0, cycles of ``clk``
+0x020   ERR_BAD_VOQ    RO     0            15:0, count
+0x024   ERR_SHORT      RO     0            15:0, count
+0x028   ERR_TRUNCATED  RO     0            15:0, count
+0x02C   ERR_STRAY      RO     0            15:0, count
+0x030   GRANT_DROPS    RO     0            15:0, count
+0x034   FREE_CELLS     RO     256          8:0, cells not in use
+======= ============== ====== ============ ===================================
+
+- A value of 0 in CLOSE_AGE or REQ_AGE acts as 1. REQ_THRESHOLD values 0 and
+  above 16 act as 1 and 16.
+- The five counters saturate at 0xFFFF. They are cleared by the core reset
+  only.
+- FREE_CELLS counts the cells that no queue holds. A queue that has taken
+  traffic always holds one open cell, so FREE_CELLS never returns to 256
+  before a core reset.
+
+The AXI4-Lite slave takes one write and one read at a time. Write address and
+write data may come in either order or together. Reads and writes proceed
+independently.
+
+Where requests meet
+-------------------
+
+=================================== =========================================
+Case                                Outcome
+=================================== =========================================
+An AXI read and write of one        The read returns the value from before
+register: AR taken at the same      the write.
+edge as the later of AW and W
+A hardware update and a software    Cannot happen: software writes only the
+write of one register               three RW registers, hardware only the
+                                    counters and FREE_CELLS.
+Residue read and write of one       The write waits one cycle. The read takes
+queue's residue in one cycle        the waiting data, so the bytes are
+                                    unchanged. Not visible at the ports.
+Bank read and write in one cycle    The read wins and the write waits in the
+                                    bank's write queue. Not visible, except
+                                    as a rare ``in_ready`` stall.
+A grant and a commit of one queue   Both take effect. The commit adds an
+in one cycle                        unrequested cell, the grant uses a
+                                    requested one.
+A grant sampled at the edge that    The grant counts against that request,
+takes a request for the same queue  so it is not dropped.
+A close and a first beat of one     Whichever enters first takes effect, as
+queue                               in Closes.
+=================================== =========================================
+
+Resets
+------
+
+Each reset pin is synchronized in its own domain by two flops. A reset takes
+effect on clock edges of its domain, so it never changes a flop between
+edges. Let E0 be the first rising edge of the domain's clock that samples the
+pin low, and R0 the first that samples it high again.
+
+- The port flops (``in_ready`` for the core, ``s_axi_awready``,
+  ``s_axi_wready`` and ``s_axi_arready`` for AXI) are cleared at E2 and stay
+  low until R2.
+- The rest of the domain is cleared at E3 and runs again from R3. A transfer
+  taken at or before E2 is lost.
+- So no port takes a transfer while the logic behind it is in reset, and the
+  first transfer after a reset can happen at R3.
+
+The minimum length of ``rst_n`` is 4 cycles of ``clk`` and of
+``s_axi_aresetn`` 4 cycles of ``s_axi_aclk`` (8 of ``clk``). That covers the
+synchronizer and one clearing edge with a cycle of margin. Each clears its
+domain in one edge, so no pipeline or handshake needs longer.
+
+``s_axi_aclk`` runs whenever ``clk`` runs, also during either reset, so an AXI
+master sees clock edges while it is reset. Its phase relative to ``clk`` is
+not defined.
+
+Core reset alone (``rst_n``):
+
+- Every queue is emptied and every cell freed. Packets and cells in flight are
+  lost, and the counters return to zero.
+- ``in_ready``, ``req_valid`` and ``eg_valid`` are low. Grants are dropped and
+  not counted.
+- After the reset, the ingress drops beats as stray (and counts them) up to
+  the next first beat.
+- The AXI4-Lite port keeps working. Reads see the core's counters and
+  FREE_CELLS as they are.
+
+AXI reset alone (``s_axi_aresetn``):
+
+- The registers return to their reset values and any transfer in progress is
+  abandoned. No response is sent for it.
+- The core keeps working and uses the reset values from E3 on.
+
+Both together act as each alone.
+
+Test mode
+---------
+
+In scan shift, ``scan_mode`` is 1 and ``scan_en`` is 1, ``clk`` runs at
+100 MHz, and ``clk`` clocks every flop, including the AXI domain. There are 16
+chains from ``scan_in[k]`` to ``scan_out[k]``, balanced to within one flop.
+The reset synchronizers and the clock divider are not in a chain. Chain order
+follows the layout and is listed by the layout flow. In functional mode
+``scan_mode`` and ``scan_en`` must be 0.
+
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the block's registers. The AXI
+ports are timed against ``s_axi_aclk`` at its pin.
+
+=============================== ================== ==================
+Ports                           Revision A         Revision B
+=============================== ================== ==================
+in_* inputs                     356 ps (40%)       445 ps (50%)
+in_ready output                 400 ps             400 ps
+eg_* outputs                    400 ps             400 ps
+req_*, gnt_* inputs and outputs 356 ps, east edge  445 ps, north edge
+s_axi_* inputs and outputs      900 ps             900 ps
+Every port in scan shift        40% of 10 ns       40% of 10 ns
+=============================== ================== ==================
+
+Throughput figures
+------------------
+
+The testbench's sustained workload prints four figures. Each is measured over
+a window that starts after the queues have filled and ends before the source
+stops.
+
+- ``conflict_stall_pct``: cycles with ``in_valid`` high and ``in_ready`` low,
+  as a percentage of cycles with ``in_valid`` high. It counts every stall, so
+  it bounds the stalls caused by bank conflicts from above.
+- ``ingress_rate_pct``: beats taken, as a percentage of cycles with
+  ``in_valid`` high.
+- ``egress_rate_pct``: cycles with ``eg_valid`` high, as a percentage of the
+  cycles in which at least one granted cell had not yet been sent completely.
+- ``grant_latency_max_cycles``: the largest number of edges from a grant to
+  its cell's ``eg_first``, over the grants that arrive while no granted cell
+  is waiting or being sent.
