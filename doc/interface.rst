@@ -23,7 +23,8 @@ Conventions
 - Bytes are numbered from zero. Byte k of a 512-bit beat is bits
   ``8k+7`` to ``8k``.
 - Every output is driven from a flop. When an output's valid is low, the data
-  outputs of that channel are zero.
+  outputs of that channel are zero. ``scan_out`` is the exception: in
+  functional mode it follows the last flop of its chain.
 
 Ports
 -----
@@ -39,7 +40,7 @@ rst_n          in    1      Core reset, active low, asynchronous to ``clk``
 scan_mode      in    1      0 in functional mode, 1 in scan shift
 scan_en        in    1      Scan enable; 0 in functional mode
 scan_in        in    16     Scan chain inputs, one per chain
-scan_out       out   16     Scan chain outputs; 0 in functional mode
+scan_out       out   16     Scan chain outputs, unused in functional mode
 ============== ===== ====== ==================================================
 
 Ingress
@@ -295,6 +296,9 @@ Address Name           Access Reset        Contents
   above 16 act as 1 and 16.
 - The five counters saturate at 0xFFFF. They are cleared by the core reset
   only.
+- A read samples the counters and FREE_CELLS at a ``clk`` edge that coincides
+  with an ``s_axi_aclk`` edge. An event in the ``clk`` cycle that ends at that
+  edge may or may not be included.
 - FREE_CELLS counts the cells that no queue holds. A queue that has taken
   traffic always holds one open cell, so FREE_CELLS never returns to 256
   before a core reset.

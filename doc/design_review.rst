@@ -1,0 +1,170 @@
+Beira-VOQ design review
+=======================
+
+The plan was reviewed against the requirements before design work began, and
+a second set of cases was read against it later. Each row is a failing case
+that was worked through on the plan, the fix that the specification now
+carries, and the testbench run or flow run that must show it. Bench runs are
+named by their ``+test=`` argument. Rows marked "own" were found while the
+specification, the models and the RTL were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - Two 65-byte packets back to back on one queue. The second start beat
+       reads the tail entry and residue in I1 two cycles before the first
+       packet's end beat writes them in I3, so it merges a stale byte 0,
+       rewrites beat 0 of the cell and loses the first end slot. A close
+       followed at once by a packet of the same queue sends the closed bytes
+       twice.
+     - A start beat or close takes the whole running state (cell, beat index,
+       offset, open flag, end slots, residue) from a beat or close of the same
+       queue in I2 or I3, or from the deferred residue write slot.
+     - bench ``back_to_back``; pipeline model
+   * - R2
+     - high
+     - A 256-byte packet fills cell C exactly and the queue idles. C is sent,
+       the head takes ``link[C]``, which was never written, and C is reused by
+       another queue whose lists then join.
+     - Eager allocation: a cell that fills or closes gets its successor and
+       its link at once, and is requested only once its beats, descriptor and
+       link are in memory. The byte count moves to the descriptor.
+     - bench ``cell_boundary``; ownership in both models
+   * - R3
+     - high
+     - One 257-byte packet, then idle. One byte waits in the residue with no
+       open cell, so no close ever fires and the packet's end never leaves.
+     - Every queue in use holds an open cell, and the close age runs while
+       the open cell or the residue holds data.
+     - drain check at the end of every bench run
+   * - R4
+     - medium
+     - Continuous grants. A bank read register whose gate opens only in the
+       read cycle keeps its beat, and the egress OR merges two beats.
+     - The read register's gate opens in the read cycle and the cycle after,
+       which loads zero.
+     - egress data check of bench ``workload``
+   * - R5
+     - high
+     - A 200-byte packet whose source pauses after the first beat for longer
+       than the close age. The close pads the cell with zeros and the receiver
+       cannot tell padding from data.
+     - A close happens only at a packet boundary, and the descriptor carries
+       the cell's byte count.
+     - bench ``pause``
+   * - R6
+     - high
+     - Both resets low, then ``s_axi_aresetn`` released alone. The divider,
+       held while both resets are low, stops ``clk_axi``, so the AXI side
+       never leaves reset.
+     - Superseded by S4: the divider has no reset at all.
+     - bench ``reset_axi``
+   * - R7
+     - medium
+     - The divider balanced as an ordinary ``clk`` sink puts ``clk_axi`` at
+       460 to 550 ps of insertion against 420.
+     - The divider sits by the ``clk`` pin and is clocked from the trunk's
+       root, outside the balancing.
+     - insertion-delay script after clock tree synthesis (not run yet)
+   * - R8
+     - high
+     - ``s_axi_rready`` high with ``rvalid``. With every input registered,
+       ``rvalid`` stays high one more cycle and the master takes a second
+       response. The B channel and the request port fail alike.
+     - ``req_ready``, ``s_axi_bready`` and ``s_axi_rready`` drive their load
+       enables through a few gates.
+     - bench ``axi`` and ``grants`` with the ready inputs toggling every cycle
+   * - R9
+     - high
+     - A three-entry write FIFO and a read register do not fit in a 16 um
+       bank channel.
+     - Only the read register and hold buffers stay in the channel. The FIFOs
+       sit in the middle band at the channel mouths.
+     - density map of the first placed run
+   * - R10
+     - medium
+     - Banks 0 and 1 sending 1,024 read bits east over one macro row overflow
+       its M6 tracks.
+     - Bank 0's read data is ORed into bank 1's at bank 1's slice, and bank
+       2's into bank 3's.
+     - global-route congestion of the first routed run (not run yet)
+   * - R11
+     - medium
+     - The size estimate left out macro-input hold buffers, scan-shift hold,
+       port buffers, trees and the FIFOs' third entry.
+     - Macro clocks arrive about 50 ps early, HB cells are allowed, and
+       ``NUM_VOQ`` is set from the first synthesis.
+     - cell counts in runs/
+   * - S1
+     - high
+     - Queue A's start beat leaves 40 bytes as running residue and
+       ``in_valid`` then drops for five cycles. Queue B's close enters I1 in
+       that gap and takes over the running state. A's end beat then lands in
+       B's cell and A's 40 bytes are lost.
+     - A close enters only between packets of the stream and holds a waiting
+       start beat for a cycle. The close's residue read is part of the residue
+       macro's schedule.
+     - bench ``pause``; pipeline model (counterexample with the rule off)
+   * - S2
+     - high
+     - Sixteen queues each have one requested cell, and the scheduler sends
+       16 grants on consecutive cycles. An eight-entry grant FIFO drops valid
+       grants, and their cells are never requested again.
+     - A credit window: at most 16 cells requested and not yet sent, and a
+       16-entry grant FIFO, so a requested grant always has room.
+     - bench ``grants``; credit model
+   * - S3
+     - high
+     - ``s_axi_aresetn`` falls alone and clears a threshold register between
+       ``clk`` edges. Core flops that read it capture old and new values or go
+       metastable. Core reset alone does the same to AXI reads.
+     - Each reset is sampled by its synchronizer with no asynchronous clear,
+       so it asserts and releases on its own clock edges, and all other logic
+       resets synchronously. Every path between the domains stays timed.
+     - bench ``reset_axi`` and ``reset_core``; ``crossings`` in sign-off
+   * - S4
+     - high
+     - At power-on both resets are low, so the divider is held and
+       ``s_axi_aclk`` is stopped. A reset controller that releases
+       ``s_axi_aresetn`` on ``s_axi_aclk`` hangs, and a master with a
+       synchronous reset sees no edge.
+     - The divider has no reset and runs whenever ``clk`` runs. Either phase
+       is valid because the clock is forwarded and timed. Four-state
+       simulation starts the divider at a random known value.
+     - bench ``reset_axi`` and ``reset_both``
+   * - O1
+     - medium
+     - own: under steady traffic some bank write FIFO is almost always
+       occupied, so a commit that waits for all FIFOs to be empty starves.
+     - Each pending commit counts the writes ahead of it in each bank FIFO
+       and in the descriptor and link buffers, and commits in order.
+     - bench ``workload``
+   * - O2
+     - medium
+     - own: a ready flop cleared at the same edge as the logic shows ready in
+       the cycle before, so a port takes a transfer at the edge where the
+       logic behind it is cleared.
+     - The reset synchronizer's second stage clears the ready flops one edge
+       before a third flop clears the rest.
+     - bench ``reset_core`` and ``reset_axi``
+   * - O3
+     - medium
+     - own: a start beat inside an open packet gives the open packet no end,
+       so its queue can never close.
+     - The framing check holds each beat until the next arrives, and ends the
+       open packet at its last beat with the truncated bit.
+     - bench ``framing``
+   * - O4
+     - medium
+     - own: a closed cell's unwritten beats still hold the bytes of its
+       previous use, which may belong to another queue.
+     - The egress zeroes every byte at or past the cell's byte count.
+     - bench ``cell_boundary`` and ``workload``
