@@ -345,8 +345,10 @@ pin low, and R0 the first that samples it high again.
 - The port flops (``in_ready`` for the core, ``s_axi_awready``,
   ``s_axi_wready`` and ``s_axi_arready`` for AXI) are cleared at E2 and stay
   low until R2.
-- The rest of the domain is cleared at E3 and runs again from R3. A transfer
-  taken at or before E2 is lost.
+- The logic behind each of those ports is cleared at E3 and runs again from
+  R3. The rest of the domain (the cell store, the counters) is cleared at E2
+  and runs from R2. Every output is at its reset value after E3, and a
+  transfer taken at or before E2 is lost.
 - So no port takes a transfer while the logic behind it is in reset, and the
   first transfer after a reset can happen at R3.
 

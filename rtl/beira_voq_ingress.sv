@@ -45,6 +45,15 @@ module beira_voq_ingress
 
   localparam int STATE_BITS = 49;
 
+  // LOGIC RESET
+  // in_ready is cleared one edge before the rest of the ingress and released
+  // one edge before it, so no beat is taken at the edge that clears the pipeline.
+  logic rst_logic_n;
+
+  always_ff @(posedge clk) begin
+    rst_logic_n <= rst_n;
+  end
+
   // SKID BUFFER
   logic                 head_valid;
   logic [BEAT_BITS-1:0] head_data;
@@ -58,7 +67,8 @@ module beira_voq_ingress
 
   beira_voq_ingress_skid u_skid (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_logic_n),
+    .port_rst_n    (rst_n),
     .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
@@ -100,7 +110,7 @@ module beira_voq_ingress
     .NUM_VOQ         (NUM_VOQ)
   ) u_framing (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_logic_n),
     .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_data       (head_data),
@@ -150,7 +160,7 @@ module beira_voq_ingress
     .STATE_BITS        (STATE_BITS)
   ) u_tail_table (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_logic_n),
     .scan_en           (scan_en),
     .state_read_select (op_select),
     .state_read        (state_read),
@@ -190,7 +200,7 @@ module beira_voq_ingress
 
   beira_voq_ingress_packer u_packer (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (rst_logic_n),
     .scan_en               (scan_en),
     .op_valid              (op_valid),
     .op_start              (op_start),
@@ -277,7 +287,7 @@ module beira_voq_ingress
   // RESIDUE STORE
   beira_voq_ingress_residue u_residue (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_logic_n),
     .scan_en     (scan_en),
     .read_valid  (residue_read),
     .read_voq    (op_voq),
@@ -309,7 +319,7 @@ module beira_voq_ingress
     .NUM_VOQ         (NUM_VOQ)
   ) u_close_timer (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_logic_n),
     .close_age       (close_age),
     .activity_valid  (activity_valid),
     .activity_voq    (activity_voq),

@@ -4,6 +4,7 @@ module beira_voq_ingress_skid
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 scan_en,
 
   // INGRESS PINS
@@ -81,11 +82,19 @@ module beira_voq_ingress_skid
       entry_valid <= 2'b00;
       head_pointer <= 1'b0;
       tail_pointer <= 1'b0;
-      in_ready <= 1'b0;
     end else begin
       entry_valid <= valid_next;
       head_pointer <= head_pointer ^ head_pop;
       tail_pointer <= tail_pointer ^ push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      in_ready <= 1'b0;
+    end else if (!rst_n) begin
+      in_ready <= 1'b1;
+    end else begin
       in_ready <= !(valid_next[0] && valid_next[1]);
     end
   end
