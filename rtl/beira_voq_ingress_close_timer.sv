@@ -23,18 +23,22 @@ module beira_voq_ingress_close_timer
 
   // TICK
   // A queue is old after two ticks without activity, so between CLOSE_AGE
-  // and twice CLOSE_AGE cycles after its last beat. The counter reloads at 1,
-  // so a CLOSE_AGE of 0 ticks every cycle like 1.
+  // and twice CLOSE_AGE cycles after its last beat. The counter counts up to
+  // the register's value, so a new CLOSE_AGE takes effect at once.
+  logic [AGE_BITS-1:0] age_limit;
   logic [AGE_BITS-1:0] tick_count;
   logic                tick;
 
-  assign tick = tick_count <= AGE_BITS'(1);
+  assign age_limit = (close_age == '0) ? AGE_BITS'(1) : close_age;
+  assign tick = tick_count >= age_limit - 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick_count <= '0;
+    end else if (tick) begin
+      tick_count <= '0;
     end else begin
-      tick_count <= tick ? close_age : tick_count - 1'b1;
+      tick_count <= tick_count + 1'b1;
     end
   end
 
