@@ -2,7 +2,7 @@
 module beira_voq
   import beira_voq_pkg::*;
 #(
-  parameter int NUM_VOQ = 64
+  parameter int NUM_VOQ = 48
 ) (
   // CLOCK, RESET AND TEST
   input  logic                  clk,
