@@ -236,9 +236,13 @@ Credit requests and grants
 A cell is committed when it has ended and all its bytes, its descriptor and
 its link are in memory. The block counts, per queue, the committed cells that
 it has not yet requested. It sends a request for a queue when that count
-reaches REQ_THRESHOLD, or when the oldest of those cells has waited for
+reaches REQ_THRESHOLD, or when its oldest waiting cell has waited for
 REQ_AGE cycles (the aged bit), and picks between ready queues in round-robin
-order.
+order. The age is kept once per queue. It starts at the commit that makes the
+count non-zero and starts again at every request that leaves cells behind,
+so an aged request never carries a cell younger than REQ_AGE. A queue becomes
+aged no later than 2 x REQ_AGE + 16 cycles after the later of those two
+events.
 
 The block never has more than 16 cells requested and not yet sent, over all
 queues (the credit window). A request asks for as many cells as the queue has
@@ -345,10 +349,9 @@ pin low, and R0 the first that samples it high again.
 - The port flops (``in_ready`` for the core, ``s_axi_awready``,
   ``s_axi_wready`` and ``s_axi_arready`` for AXI) are cleared at E2 and stay
   low until R2.
-- The logic behind each of those ports is cleared at E3 and runs again from
-  R3. The rest of the domain (the cell store, the counters) is cleared at E2
-  and runs from R2. Every output is at its reset value after E3, and a
-  transfer taken at or before E2 is lost.
+- The rest of the domain is cleared at E3 and runs again from R3. Every
+  output is at its reset value after E3, and a transfer taken at or before E2
+  is lost.
 - So no port takes a transfer while the logic behind it is in reset, and the
   first transfer after a reset can happen at R3.
 

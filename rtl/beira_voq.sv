@@ -84,6 +84,15 @@ module beira_voq
     .rst_sync_n  (axi_rst_n)
   );
 
+  // The store and the counters leave and enter reset one edge after the
+  // synchronizer, with the ingress logic, so that in_ready alone is cleared at
+  // the synchronizer's own edge.
+  logic core_logic_rst_n;
+
+  always_ff @(posedge clk) begin
+    core_logic_rst_n <= core_rst_n;
+  end
+
   // Scan chains are stitched in the layout; the RTL ties the outputs low.
   assign scan_out = '0;
 
@@ -140,7 +149,7 @@ module beira_voq
 
   beira_voq_counters u_counters (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_logic_rst_n),
     .event_bad_voq    (event_bad_voq),
     .event_short      (event_short),
     .event_truncated  (event_truncated),
@@ -212,7 +221,7 @@ module beira_voq
     .NUM_VOQ          (NUM_VOQ)
   ) u_store (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_logic_rst_n),
     .scan_en          (scan_en),
     .alloc_valid      (alloc_valid),
     .alloc_cell       (alloc_cell),
