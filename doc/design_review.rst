@@ -28,7 +28,7 @@ specification, the models and the RTL were written.
      - A start beat or close takes the whole running state (cell, beat index,
        offset, open flag, end slots, residue) from a beat or close of the same
        queue in I2 or I3, or from the deferred residue write slot.
-     - bench ``back_to_back``; pipeline model
+     - bench ``same_queue``; pipeline model
    * - R2
      - high
      - A 256-byte packet fills cell C exactly and the queue idles. C is sent,
@@ -44,7 +44,7 @@ specification, the models and the RTL were written.
        open cell, so no close ever fires and the packet's end never leaves.
      - Every queue in use holds an open cell, and the close age runs while
        the open cell or the residue holds data.
-     - drain check at the end of every bench run
+     - bench ``close_age``; drain check at the end of every run
    * - R4
      - medium
      - Continuous grants. A bank read register whose gate opens only in the
@@ -59,21 +59,21 @@ specification, the models and the RTL were written.
        cannot tell padding from data.
      - A close happens only at a packet boundary, and the descriptor carries
        the cell's byte count.
-     - bench ``pause``
+     - bench ``pause_and_full``
    * - R6
      - high
      - Both resets low, then ``s_axi_aresetn`` released alone. The divider,
        held while both resets are low, stops ``clk_axi``, so the AXI side
        never leaves reset.
      - Superseded by S4: the divider has no reset at all.
-     - bench ``reset_axi``
+     - bench ``reset_release``
    * - R7
      - medium
      - The divider balanced as an ordinary ``clk`` sink puts ``clk_axi`` at
        460 to 550 ps of insertion against 420.
      - The divider sits by the ``clk`` pin and is clocked from the trunk's
        root, outside the balancing.
-     - insertion-delay script after clock tree synthesis (not run yet)
+     - insertion script ``flow/insertion.tcl`` after the clock tree
    * - R8
      - high
      - ``s_axi_rready`` high with ``rvalid``. With every input registered,
@@ -81,28 +81,28 @@ specification, the models and the RTL were written.
        response. The B channel and the request port fail alike.
      - ``req_ready``, ``s_axi_bready`` and ``s_axi_rready`` drive their load
        enables through a few gates.
-     - bench ``axi`` and ``grants`` with the ready inputs toggling every cycle
+     - bench ``ready_toggle``
    * - R9
      - high
      - A three-entry write FIFO and a read register do not fit in a 16 um
        bank channel.
      - Only the read register and hold buffers stay in the channel. The FIFOs
        sit in the middle band at the channel mouths.
-     - density map of the first placed run
+     - channel keep-out check of ``flow/check_floorplan.tcl``, run 02
    * - R10
      - medium
      - Banks 0 and 1 sending 1,024 read bits east over one macro row overflow
        its M6 tracks.
      - Bank 0's read data is ORed into bank 1's at bank 1's slice, and bank
        2's into bank 3's.
-     - global-route congestion of the first routed run (not run yet)
+     - global-route congestion map of the first routed run
    * - R11
      - medium
      - The size estimate left out macro-input hold buffers, scan-shift hold,
        port buffers, trees and the FIFOs' third entry.
      - Macro clocks arrive about 50 ps early, HB cells are allowed, and
        ``NUM_VOQ`` is set from the first synthesis.
-     - cell counts in runs/
+     - run 01
    * - S1
      - high
      - Queue A's start beat leaves 40 bytes as running residue and
@@ -112,7 +112,7 @@ specification, the models and the RTL were written.
      - A close enters only between packets of the stream and holds a waiting
        start beat for a cycle. The close's residue read is part of the residue
        macro's schedule.
-     - bench ``pause``; pipeline model (counterexample with the rule off)
+     - bench ``pause_and_full``; pipeline model (counterexample with the rule off)
    * - S2
      - high
      - Sixteen queues each have one requested cell, and the scheduler sends
@@ -129,7 +129,7 @@ specification, the models and the RTL were written.
      - Each reset is sampled by its synchronizer with no asynchronous clear,
        so it asserts and releases on its own clock edges, and all other logic
        resets synchronously. Every path between the domains stays timed.
-     - bench ``reset_axi`` and ``reset_core``; ``crossings`` in sign-off
+     - bench ``reset_traffic`` and ``reset_axi_transfer``; ``crossings`` in sign-off (not run yet)
    * - S4
      - high
      - At power-on both resets are low, so the divider is held and
@@ -139,7 +139,7 @@ specification, the models and the RTL were written.
      - The divider has no reset and runs whenever ``clk`` runs. Either phase
        is valid because the clock is forwarded and timed. Four-state
        simulation starts the divider at a random known value.
-     - bench ``reset_axi`` and ``reset_both``
+     - bench ``reset_release``
    * - O1
      - medium
      - own: under steady traffic some bank write FIFO is almost always
@@ -154,7 +154,7 @@ specification, the models and the RTL were written.
        logic behind it is cleared.
      - The reset synchronizer's second stage clears the ready flops one edge
        before a third flop clears the rest.
-     - bench ``reset_core`` and ``reset_axi``
+     - bench ``reset_traffic``
    * - O3
      - medium
      - own: a start beat inside an open packet gives the open packet no end,
@@ -167,4 +167,31 @@ specification, the models and the RTL were written.
      - own: a closed cell's unwritten beats still hold the bytes of its
        previous use, which may belong to another queue.
      - The egress zeroes every byte at or past the cell's byte count.
-     - bench ``cell_boundary`` and ``workload``
+     - bench ``close_age`` and ``workload``
+   * - O5
+     - medium
+     - own: software writes CLOSE_AGE of 40 after reset. The close tick
+       counts down from the 1,024 loaded at reset, so no queue closes for
+       about 2,000 cycles, far past 2 x CLOSE_AGE + 16.
+     - The tick counter counts up against the register, so a new value takes
+       effect at once.
+     - bench ``close_age`` and ``same_queue``
+   * - O6
+     - low
+     - own: a queue is aged and the credit window lets only one of its two
+       cells be requested. The age restarts for the cell left behind, which
+       then waits up to 2 x REQ_AGE + 16 more, later than the first text of
+       the interface specification allowed.
+     - None in the design: restarting keeps an aged request from ever
+       carrying a cell younger than REQ_AGE. The interface specification now
+       states the rule and its bound.
+     - bench ``reset_release``
+   * - O7
+     - low
+     - own: ``in_valid`` reaches the skid buffer's clock-gate enables and the
+       next state of ``in_ready`` through three gates, so it is not registered
+       in its first flop as the plan asks of every data and valid input.
+     - None: the data pins go straight to the skid flops, and the three gates
+       fit revision B's 445 ps input budget with most of the other 444 ps to
+       spare.
+     - port timing of both revisions (revision A placed, run 02)
