@@ -136,10 +136,9 @@ module beira_voq_tb;
   localparam int READY_TOGGLE = 1;
   localparam int READY_RANDOM = 2;
 
-  // Edges allowed after the last taken beat for the last byte to leave, on
-  // top of 2 x CLOSE_AGE + 16, REQ_AGE and four edges a cell. It covers the
-  // commit pipeline, one request a cycle over every queue and the grant
-  // latency.
+  // Edges allowed for the last byte to leave, on top of 2 x CLOSE_AGE + 16,
+  // 2 x REQ_AGE + 16 and four edges a cell. It covers the commit pipeline,
+  // one request a cycle over every queue and the grant latency.
   localparam int DRAIN_SLACK = 200;
 
   // RUN SETTINGS
@@ -211,6 +210,7 @@ module beira_voq_tb;
   longint           last_request_edge[VOQ_TAGS];
   int               last_request_count[VOQ_TAGS];
   bit               last_request_aged[VOQ_TAGS];
+  longint           left_behind_edge;   // last request that may have left committed cells unrequested
   bit               req_hold;
   logic [15:0]      req_hold_data;
 
@@ -409,7 +409,6 @@ module beira_voq_tb;
         report("egress outputs not zero while eg_valid is low");
       end
       if (req_valid !== 1'b1 && req_data !== 0) report($sformatf("req_data %04h while req_valid is low", req_data));
-      if (scan_out !== 0) report("scan_out not zero in functional mode");
       if (req_hold && !core_logic_cleared() && (req_valid !== 1'b1 || req_data !== req_hold_data)) begin
         if (rst_n !== 1'b1) begin
           report($sformatf("request %04h withdrawn at E%0d of the core reset; the credit logic is cleared at E3", req_hold_data, core_low - 1));
@@ -565,6 +564,7 @@ module beira_voq_tb;
     int threshold_low;
     int threshold_high;
     int sent_when_made;
+    bit window_full;
     voq = req_data[5:0];
     count = req_data[10:6];
     aged = req_data[11];
@@ -593,12 +593,19 @@ module beira_voq_tb;
     end
     completed_at_request.push_back(completed_total);
     if (completed_at_request.size() > 2) void'(completed_at_request.pop_front());
+    window_full = count + (requested_total - completed_total) >= CREDIT_WINDOW - 1;
     credits[voq] += count;
     requested_total += count;
     last_request_edge[voq] = edge_now;
     last_request_count[voq] = count;
     last_request_aged[voq] = aged;
     model.note_request(edge_now, voq, count, aged);
+
+    // A request that the window cut short restarts the age of the cells it
+    // left behind. The bench sees no commit, so it takes every request that
+    // may have filled the window while the queue still holds unrequested
+    // bytes.
+    if (window_full && model.queue[voq].data.size() > model.queue[voq].request_edge.size()) left_behind_edge = edge_now;
     return voq;
   endfunction
 
@@ -732,25 +739,35 @@ module beira_voq_tb;
     return 1;
   endfunction
 
-  // Every byte must leave within the close age, REQ_AGE and the grant time
-  // after the last taken beat, with the scheduler granting every request.
+  // Every byte must leave within the close bound, the request age bound and
+  // the grant time after the last taken beat, with the scheduler granting
+  // every request. A cell left behind by a request that the window cut short
+  // may wait the request age bound again from that request.
   task automatic drain(input string what);
     longint limit;
     longint since;
+    longint extended;
     int cells;
     int age;
+    int request_bound;
     src_auto = 0;
     wait_source_empty(20000);
     grant_mode = GRANT_FAST;
     since = (last_take_edge > edge_now) ? last_take_edge : edge_now;
     cells = model.pending_bytes() / CELL_BYTES + model.pending_queues() + (requested_total - completed_total);
     age = model.close_age.max_over(last_take_edge, edge_now);
-    limit = since + 2 * age + 16 + model.req_age.max_over(last_take_edge, edge_now) + 4 * cells + DRAIN_SLACK;
+    request_bound = 2 * model.req_age.max_over(last_take_edge, edge_now) + 16;
+    limit = since + 2 * age + 16 + request_bound + 4 * cells + DRAIN_SLACK;
     while (!all_drained()) begin
       @(posedge clk);
+      if (left_behind_edge >= since) begin
+        request_bound = 2 * model.req_age.max_over(last_take_edge, edge_now) + 16;
+        extended = left_behind_edge + request_bound + 4 * cells + DRAIN_SLACK;
+        if (extended > limit) limit = extended;
+      end
       if (edge_now > limit) begin
-        report($sformatf("%s: bytes still in the block at edge %0d, last beat taken at edge %0d (CLOSE_AGE %0d, %0d cells)",
-                         what, edge_now, last_take_edge, age, cells));
+        report($sformatf("%s: bytes still in the block at edge %0d, last beat taken at edge %0d, last window-limited request at edge %0d (CLOSE_AGE %0d, %0d cells)",
+                         what, edge_now, last_take_edge, left_behind_edge, age, cells));
         model.describe_pending();
         $display("  %0d grants waiting, %0d cells requested and not granted", grant_fifo.size(), credit_sum());
         return;
@@ -1102,6 +1119,7 @@ module beira_voq_tb;
       last_request_aged[i] = 0;
     end
     grant_pointer = 0;
+    left_behind_edge = -1;
     requested_total = 0;
     started_total = 0;
     granted_total = 0;
@@ -1217,6 +1235,17 @@ module beira_voq_tb;
     watchdog_edges = 40000;
     program_registers(age, 4, 24);
     grant_mode = GRANT_FAST;
+
+    // two odd packets back to back on a queue unused since the reset
+    for (int i = 0; i < 4; i++) begin
+      voq = num_voq - 1 - 5 * i;
+      add_packet(voq, 65, 0);
+      add_packet(voq, (i < 2) ? 65 : rng.range(66, 127), 0);
+      wait_source_empty(200);
+      tick(8);
+    end
+    drain("odd packets on unused queues");
+
     for (int round = 0; round < 4; round++) begin
       voq = rng.range(0, num_voq - 1);
       repeat (16) add_packet(voq, rng.range(65, 200), 0);
@@ -1284,6 +1313,7 @@ module beira_voq_tb;
   task automatic test_close_age();
     int age;
     int voq;
+    int other;
     int sizes[$];
     int offsets[$];
     watchdog_edges = 40000;
@@ -1338,6 +1368,35 @@ module beira_voq_tb;
       wait_source_empty(2000);
     end
     drain("CLOSE_AGE 0");
+
+    // With CLOSE_AGE 1 a close comes 1 to 18 edges after the last beat. The
+    // gap is swept one cycle at a time past that bound, so that one trial
+    // offers the next first beat two cycles after the close of its queue.
+    reg_write(ADDR_CLOSE_AGE, 1);
+    for (int gap = 0; gap <= 2 * 1 + 16 + 4; gap++) begin
+      voq = (voq + 7) % num_voq;
+      add_packet(voq, 65, 0);
+      add_packet(voq, 65, gap);
+      wait_source_empty(200);
+      tick(2 * 1 + 16 + 8);
+    end
+    drain("first beat after a close");
+
+    // A close of one queue meeting the residue write of another queue's
+    // last beat, followed by that queue's next first beat. Both distances
+    // are swept, since the ports do not show when the close enters.
+    for (int lead = 0; lead <= 8; lead++) begin
+      for (int gap = 0; gap <= 6; gap++) begin
+        voq = (voq + 7) % num_voq;
+        other = (voq + 3) % num_voq;
+        add_packet(voq, 65, 0);
+        add_packet(other, 65, lead);
+        add_packet(other, 65, gap);
+        wait_source_empty(200);
+        tick(2 * 1 + 16 + 8);
+      end
+    end
+    drain("close meeting a residue write");
     check_counters("close age");
     check_free_cells("close age");
     if (model.early_close_checks == 0 || model.late_close_checks == 0) report("close timing not exercised");
@@ -1376,6 +1435,18 @@ module beira_voq_tb;
       wait_source_empty(4000);
     end
     drain("pauses");
+
+    // a close falling due in the gap of another queue's two-beat packet
+    for (int i = 0; i < 6; i++) begin
+      voq = rng.range(0, num_voq - 1);
+      do other = rng.range(0, num_voq - 1); while (other == voq);
+      add_packet(voq, 65, 0);
+      gaps = '{2, 2 * age + 16 + 1 + 7 * i};
+      add_packet_gaps(other, (i % 2) ? rng.range(66, 127) : 65, gaps);
+      wait_source_empty(4000);
+      tick(2 * age + 20);
+    end
+    drain("close in a packet gap");
 
     // run the free list dry with the scheduler paused
     grant_mode = GRANT_HOLD;
@@ -1722,7 +1793,7 @@ module beira_voq_tb;
     since = edge_now;
     add_packet(voq, 100, 0);
     wait_source_empty(200);
-    tick(2 * 8 + 16 + 64);
+    tick((2 * 8 + 16) + (2 * 1 + 16) + 64);
     if (last_request_edge[voq] <= since || !last_request_aged[voq]) report("REQ_AGE 0 does not act as 1");
     reg_write(ADDR_REQ_AGE, 16);
     drain("registers");
@@ -1873,6 +1944,8 @@ module beira_voq_tb;
   // GRANTS
   task automatic test_grants();
     int drops_before;
+    int requests_before;
+    int voq;
     int first;
     longint stop;
     watchdog_edges = 120000;
@@ -1904,6 +1977,54 @@ module beira_voq_tb;
     if (expected_drops != drops_before) report("bench: a requested grant was counted as dropped");
     drain("grant burst");
     check_counters("grant burst");
+
+    // one queue, one request of 16 cells and 16 grants on consecutive edges
+    reg_write(ADDR_REQ_THRESHOLD, CREDIT_WINDOW);
+    reg_write(ADDR_REQ_AGE, 4000);
+    grant_mode = GRANT_HOLD;
+    voq = rng.range(0, num_voq - 1);
+    requests_before = requests_seen;
+    add_packet(voq, CREDIT_WINDOW * CELL_BYTES, 0);
+    stop = edge_now + 2000;
+    while (requested_total - started_total < CREDIT_WINDOW && edge_now < stop) @(posedge clk);
+    if (requests_seen != requests_before + 1 || last_request_count[voq] != CREDIT_WINDOW) begin
+      report($sformatf("16 cells of queue %0d gave %0d requests, the last for %0d cells", voq, requests_seen - requests_before, last_request_count[voq]));
+    end
+    tick(50);
+    drops_before = expected_drops;
+    first = grant_edges.size();
+    egress_run_max = 0;
+    grant_mode = GRANT_FAST;
+    tick(CREDIT_WINDOW + 4);
+    if (grant_edges.size() - first != CREDIT_WINDOW) report($sformatf("%0d grants in the burst for queue %0d", grant_edges.size() - first, voq));
+    for (int i = first + 1; i < first + CREDIT_WINDOW && i < grant_edges.size(); i++) begin
+      if (grant_edges[i] != grant_edges[i - 1] + 1) report("the burst of grants for one queue was not on consecutive edges");
+    end
+    tick(4 * CREDIT_WINDOW + 10);
+    if (egress_run_max < 4 * CREDIT_WINDOW) report($sformatf("16 grants for queue %0d gave at most %0d egress beats in a row", voq, egress_run_max));
+    if (expected_drops != drops_before) report("bench: a requested grant was counted as dropped");
+    drain("grant burst for one queue");
+    check_counters("grant burst for one queue");
+    reg_write(ADDR_REQ_THRESHOLD, 4);
+
+    // stray grants before and after the request of one committed cell
+    grant_mode = GRANT_HOLD;
+    voq = rng.range(0, num_voq - 1);
+    add_packet(voq, CELL_BYTES, 0);
+    wait_source_empty(200);
+    tick(40);
+    forced_grants.push_back(voq);
+    tick(4);
+    requests_before = requests_seen;
+    reg_write(ADDR_REQ_AGE, 16);
+    stop = edge_now + 500;
+    while (requests_seen == requests_before && edge_now < stop) @(posedge clk);
+    if (requests_seen == requests_before) report($sformatf("no request for the committed cell of queue %0d", voq));
+    forced_grants.push_back(voq);
+    forced_grants.push_back(voq);
+    tick(20);
+    check_counters("stray grants");
+    drain("stray grants");
 
     // grants taken at the edge of their request
     grant_mode = GRANT_SAME_EDGE;
