@@ -240,7 +240,8 @@ reaches REQ_THRESHOLD, or when its oldest waiting cell has waited for
 REQ_AGE cycles (the aged bit), and picks between ready queues in round-robin
 order. The age is kept once per queue. It starts at the commit that makes the
 count non-zero and starts again at every request that leaves cells behind,
-so an aged request never carries a cell younger than REQ_AGE. A queue becomes
+so an aged request is never sent before the oldest cell it carries has waited
+REQ_AGE cycles. A queue becomes
 aged no later than 2 x REQ_AGE + 16 cycles after the later of those two
 events.
 

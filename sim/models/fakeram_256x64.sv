@@ -10,14 +10,14 @@ module fakeram_256x64 (
 
   logic [63:0] memory [256];
 
-  // Read data changes only on a read and holds through writes and idle
-  // cycles. The macro's own view leaves it undefined then, so the design must
-  // use it only in the cycle after a read.
+  // As in the kit's own model, every enabled cycle reads the addressed word,
+  // a write cycle included, which then returns the old word. Read data holds
+  // while disabled. The design may use it only in the cycle after a read.
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
     end
-    if (ce_in && !we_in) begin
+    if (ce_in) begin
       rd_out <= memory[addr_in];
     end
   end
