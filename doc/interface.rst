@@ -362,8 +362,9 @@ synchronizer and one clearing edge with a cycle of margin. Each clears its
 domain in one edge, so no pipeline or handshake needs longer.
 
 ``s_axi_aclk`` runs whenever ``clk`` runs, also during either reset, so an AXI
-master sees clock edges while it is reset. Its phase relative to ``clk`` is
-not defined.
+master sees clock edges while it is reset. It is ``clk`` divided by two, so
+both of its edges follow rising edges of ``clk``. Which rising edges of
+``clk`` it rises on is not defined.
 
 Core reset alone (``rst_n``):
 
