@@ -332,6 +332,121 @@ module beira_voq_axi_master (
     end
   endtask
 
+  // WRITE PAIR
+  // The leading channel keeps its valid high from the first write into the
+  // second, and the other channel opens lag cycles after the first lead
+  // transfer. The slave takes one write at a time, so the second address
+  // and the second data must wait for the first response.
+  task automatic run_write_pair(input logic [11:0] addr_first, input logic [31:0] data_first,
+                                input logic [11:0] addr_second, input logic [31:0] data_second,
+                                input bit data_leads, input int lag, output bit done);
+    int     aw_taken;
+    int     w_taken;
+    int     b_taken;
+    longint b_first_edge;
+    int     lead_step;
+    int     step;
+    longint coming;
+    bit     aw_open;
+    bit     w_open;
+    aw_taken = 0;
+    w_taken = 0;
+    b_taken = 0;
+    b_first_edge = -1;
+    lead_step = -1;
+    step = 0;
+    done = 0;
+    forever begin
+      @(negedge s_axi_aclk);
+      coming = edge_index + 1;
+      if (s_axi_bready && s_axi_bvalid === 1'b1 && b_taken < 2) begin
+        if (b_taken == 0) b_first_edge = coming;
+        b_taken++;
+      end
+      if (s_axi_awvalid && s_axi_awready === 1'b1 && aw_taken < 2) begin
+        if (aw_taken == 1 && (b_taken == 0 || b_first_edge > coming)) begin
+          report($sformatf("second write address taken at AXI edge %0d before the response of the first write", coming));
+        end
+        aw_taken++;
+      end
+      if (s_axi_wvalid && s_axi_wready === 1'b1 && w_taken < 2) begin
+        if (w_taken == 1 && (b_taken == 0 || b_first_edge > coming)) begin
+          report($sformatf("second write data taken at AXI edge %0d before the response of the first write", coming));
+        end
+        w_taken++;
+      end
+      if (lead_step < 0 && (data_leads ? w_taken : aw_taken) > 0) lead_step = step;
+      if (b_taken == 2) done = 1;
+      if (abort || done || step > 2 * TRANSFER_LIMIT) begin
+        if (!abort && !done) report($sformatf("writes to %03h and %03h not completed", addr_first, addr_second));
+        next_awvalid = 0;
+        next_wvalid = 0;
+        next_awaddr = next_random();
+        next_wdata = next_random();
+        next_wstrb = next_random();
+        return;
+      end
+      aw_open = aw_taken < 2 && (!data_leads || (lead_step >= 0 && step >= lead_step + lag));
+      w_open = w_taken < 2 && (data_leads || (lead_step >= 0 && step >= lead_step + lag));
+      next_awvalid = aw_open;
+      next_awaddr = !aw_open ? 12'(next_random()) : (aw_taken == 0) ? addr_first : addr_second;
+      next_awprot = next_random();
+      next_wvalid = w_open;
+      next_wdata = !w_open ? 32'(next_random()) : (w_taken == 0) ? data_first : data_second;
+      next_wstrb = !w_open ? 4'(next_random()) : 4'hF;
+      step++;
+    end
+  endtask
+
+  // READ PAIR
+  // ARVALID stays high from the first read into the second, which must wait
+  // for the first read's data.
+  task automatic run_read_pair(input logic [11:0] addr_first, input logic [11:0] addr_second,
+                               output logic [31:0] data_first, output logic [31:0] data_second, output bit done);
+    int     ar_taken;
+    int     r_taken;
+    longint r_first_edge;
+    int     step;
+    longint coming;
+    ar_taken = 0;
+    r_taken = 0;
+    r_first_edge = -1;
+    step = 0;
+    done = 0;
+    data_first = 0;
+    data_second = 0;
+    forever begin
+      @(negedge s_axi_aclk);
+      coming = edge_index + 1;
+      if (s_axi_rready && s_axi_rvalid === 1'b1 && r_taken < 2) begin
+        if (r_taken == 0) begin
+          r_first_edge = coming;
+          data_first = s_axi_rdata;
+        end else begin
+          data_second = s_axi_rdata;
+        end
+        r_taken++;
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1 && ar_taken < 2) begin
+        if (ar_taken == 1 && (r_taken == 0 || r_first_edge > coming)) begin
+          report($sformatf("second read address taken at AXI edge %0d before the data of the first read", coming));
+        end
+        ar_taken++;
+      end
+      if (r_taken == 2) done = 1;
+      if (abort || done || step > 2 * TRANSFER_LIMIT) begin
+        if (!abort && !done) report($sformatf("reads of %03h and %03h not completed", addr_first, addr_second));
+        next_arvalid = 0;
+        next_araddr = next_random();
+        return;
+      end
+      next_arvalid = ar_taken < 2;
+      next_araddr = (ar_taken == 0) ? addr_first : (ar_taken == 1) ? addr_second : 12'(next_random());
+      next_arprot = next_random();
+      step++;
+    end
+  endtask
+
   // RESET
   // The pin changes at the rising edge after the call, so E0 and R0 are the
   // edges that follow it. release_edge records that edge for the release.

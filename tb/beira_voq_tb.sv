@@ -213,6 +213,9 @@ module beira_voq_tb;
   longint           left_behind_edge;   // last request that may have left committed cells unrequested
   bit               req_hold;
   logic [15:0]      req_hold_data;
+  int               fair_queues[$];            // queues held ready for the round-robin check
+  int               fair_requests[VOQ_TAGS];
+  int               fair_waiting[VOQ_TAGS];    // committed cells not yet requested
 
   // egress
   bit               cell_active;
@@ -253,6 +256,12 @@ module beira_voq_tb;
       #(low_ns) clk = 1'b1;
       #(high_ns) clk = 1'b0;
     end
+  end
+
+  // The forwarded clock arrives a few deltas after clk rises, so clk is
+  // already high when s_axi_aclk changes.
+  always @(s_axi_aclk) begin
+    if (aclk_check_on && clk !== 1'b1) report("s_axi_aclk changed while clk was low, not after a rising edge of clk");
   end
 
   // REPORTING
@@ -600,6 +609,7 @@ module beira_voq_tb;
     last_request_count[voq] = count;
     last_request_aged[voq] = aged;
     model.note_request(edge_now, voq, count, aged);
+    if (fair_queues.size() > 0) note_fair_request(voq, count);
 
     // A request that the window cut short restarts the age of the cells it
     // left behind. The bench sees no commit, so it takes every request that
@@ -607,6 +617,31 @@ module beira_voq_tb;
     // bytes.
     if (window_full && model.queue[voq].data.size() > model.queue[voq].request_edge.size()) left_behind_edge = edge_now;
     return voq;
+  endfunction
+
+  // While every queue of the set stays ready, a queue gets its next request
+  // only after each of the others has had as many.
+  function automatic void note_fair_request(int voq, int count);
+    bit member;
+    bit all_ready;
+    int fewest;
+    member = 0;
+    all_ready = 1;
+    fewest = 1 << 30;
+    foreach (fair_queues[i]) begin
+      int queue;
+      queue = fair_queues[i];
+      if (queue == voq) member = 1;
+      if (fair_waiting[queue] < threshold_effective(reg_req_threshold)) all_ready = 0;
+      if (queue != voq && fair_requests[queue] < fewest) fewest = fair_requests[queue];
+    end
+    if (!member) return;
+    if (all_ready && fair_requests[voq] > fewest) begin
+      report($sformatf("round robin: request %0d for queue %0d while another ready queue of the set has had only %0d",
+                       fair_requests[voq] + 1, voq, fewest));
+    end
+    fair_requests[voq]++;
+    fair_waiting[voq] = max_int(fair_waiting[voq] - count, 0);
   endfunction
 
   // GRANT
@@ -1397,6 +1432,20 @@ module beira_voq_tb;
       end
     end
     drain("close meeting a residue write");
+
+    // Two-beat packets taking turns on three queues with 0 to 3 idle cycles
+    // between them, so that a close falls due a few cycles after its own
+    // queue's last beat while that beat is still in the pipeline.
+    for (int round = 0; round < 6; round++) begin
+      int turn[3];
+      voq = (voq + 7) % num_voq;
+      turn = '{voq, (voq + 11) % num_voq, (voq + 29) % num_voq};
+      for (int i = 0; i < 60; i++) begin
+        random_packet(turn[(round % 2) ? rng.range(0, 2) : i % 3], 65, 128, 0, 3);
+      end
+      wait_source_empty(2000);
+    end
+    drain("closes behind the last beat");
     check_counters("close age");
     check_free_cells("close age");
     if (model.early_close_checks == 0 || model.late_close_checks == 0) report("close timing not exercised");
@@ -1765,6 +1814,35 @@ module beira_voq_tb;
       end
     end
 
+    // a second write or read offered while the first is in hand
+    for (int lead = 0; lead < 2; lead++) begin
+      for (int lag = 1; lag <= 5; lag += 2) begin
+        logic [31:0] first;
+        logic [31:0] second;
+        first = 32'(rng.range(1, 65535));
+        second = 32'(rng.range(1, 65535));
+        note_register(ADDR_CLOSE_AGE, reg_close_age, first, edge_now, 0);
+        note_register(ADDR_REQ_AGE, reg_req_age, second, edge_now, 0);
+        axi.run_write_pair(ADDR_CLOSE_AGE, first, ADDR_REQ_AGE, second, lead, lag, done);
+        if (!done) report("two writes offered back to back did not complete");
+        reg_close_age = first;
+        reg_req_age = second;
+        note_register(ADDR_CLOSE_AGE, first, first, edge_now + 6, 1);
+        note_register(ADDR_REQ_AGE, second, second, edge_now + 6, 1);
+        reg_expect(ADDR_CLOSE_AGE, $sformatf("first of two writes, %s leading by %0d", lead ? "data" : "address", lag));
+        reg_expect(ADDR_REQ_AGE, $sformatf("second of two writes, %s leading by %0d", lead ? "data" : "address", lag));
+      end
+    end
+    begin
+      logic [31:0] first;
+      logic [31:0] second;
+      axi.run_read_pair(ADDR_CLOSE_AGE, ADDR_ID, first, second, done);
+      if (!done) report("two reads offered back to back did not complete");
+      if (first !== reg_close_age || second !== ID_VALUE) begin
+        report($sformatf("two reads back to back give %08h and %08h, expected %08h and %08h", first, second, reg_close_age, ID_VALUE));
+      end
+    end
+
     collide();
 
     // threshold 0 acts as 1, above 16 as 16, REQ_AGE 0 as 1
@@ -2005,6 +2083,40 @@ module beira_voq_tb;
     if (expected_drops != drops_before) report("bench: a requested grant was counted as dropped");
     drain("grant burst for one queue");
     check_counters("grant burst for one queue");
+
+    // round robin over every queue
+    // The window is filled from queue 0 first, so that all queues become
+    // ready with no room and are then released one cell at a time.
+    reg_write(ADDR_REQ_THRESHOLD, 1);
+    grant_mode = GRANT_HOLD;
+    add_packet(0, CREDIT_WINDOW * CELL_BYTES, 0);
+    stop = edge_now + 2000;
+    while (requested_total - started_total < CREDIT_WINDOW && edge_now < stop) @(posedge clk);
+    if (requested_total - started_total < CREDIT_WINDOW) report("the credit window never filled for the round-robin check");
+    for (int queue = 0; queue < num_voq; queue++) fair_queues.push_back(queue);
+    foreach (fair_queues[i]) add_packet(fair_queues[i], 3 * CELL_BYTES, 0);
+    wait_source_empty(1000);
+    tick(300);
+    foreach (fair_queues[i]) begin
+      fair_requests[fair_queues[i]] = 0;
+      fair_waiting[fair_queues[i]] = 3;
+    end
+    stop = edge_now + 16 * (CREDIT_WINDOW + 3 * fair_queues.size()) + 2000;
+    for (int granted = 0; granted < CREDIT_WINDOW + 3 * fair_queues.size() && edge_now < stop; ) begin
+      int credit;
+      credit = next_credit();
+      if (credit >= 0) begin
+        forced_grants.push_back(credit);
+        granted++;
+      end
+      tick(16);
+    end
+    foreach (fair_queues[i]) begin
+      if (fair_requests[fair_queues[i]] < 2) report($sformatf("round robin: queue %0d had only %0d requests", fair_queues[i], fair_requests[fair_queues[i]]));
+    end
+    fair_queues.delete();
+    drain("round robin");
+    check_counters("round robin");
     reg_write(ADDR_REQ_THRESHOLD, 4);
 
     // stray grants before and after the request of one committed cell
