@@ -20,9 +20,9 @@ define run_synthesis
 	! grep -E '$(SYNTH_UNMATCHED)' $(1)/synth.log
 endef
 
-# layout: one stage script in a session of its own, with a log and its own environment
+# layout: one stage script in a session of its own, pinned, with a log and its own environment
 define run_layout
-	env $(3) $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || { tail -40 $(2); exit 1; }
+	env $(3) taskset -c $(LAYOUT_CPUS) $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || { tail -40 $(2); exit 1; }
 	! grep -E '$(LAYOUT_UNMATCHED)' $(2)
 endef
 
