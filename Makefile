@@ -1,6 +1,7 @@
 DESIGN_TOP := beira_voq
-NUM_VOQ    ?= 64
+NUM_VOQ    ?= 48
 THREADS    := 8
+LAYOUT_CPUS := 0-7
 
 FLOW_HOME   ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -8,10 +9,13 @@ BUILD       := build/flow
 SYNTH_DIR   := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR   := $(BUILD)/place
+CTS_DIR     := $(BUILD)/cts
+ROUTE_DIR   := $(BUILD)/route
+FINAL_DIR   := $(BUILD)/final
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place check-floorplan picture congestion equivalence ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place check-floorplan picture congestion equivalence ci-flow clean-flow ci FORCE
 
 all: place
 
@@ -35,6 +39,14 @@ LIB_FILES  := $(foreach vt,$(VT_TAGS), \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MACROS     := fakeram7_256x256 fakeram7_64x256 fakeram_256x64 fakeram7_256x32
 MACRO_LIB_FILES := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+# Fast corner, for the steps from the clock tree on
+FAST_LIB_FILES := $(foreach vt,$(VT_TAGS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+TWO_CORNERS := FAST_LIB_FILES="$(FAST_LIB_FILES)"
 TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
@@ -43,7 +55,7 @@ MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 # and scan flops, latches and hold cells are placed by the layout steps.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* HB*
 
-export DESIGN_TOP THREADS SDC_FILE RTL_FILES LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS
+export DESIGN_TOP THREADS LAYOUT_CPUS SDC_FILE RTL_FILES LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS
 export DESIGN_PARAMETERS := NUM_VOQ $(NUM_VOQ)
 export SIGNOFF_SDC_DIR := /opt/signoff
 export SYNTH_EFFORT SYNTH_DIR
@@ -94,6 +106,88 @@ $(PLACE_DIR)/3_place.odb: $(PLACE_DIR)/inputs.sha
 
 place: $(PLACE_DIR)/3_place.odb
 
+# CLOCK TREE
+# The tree, the constraints read again for it, and timing repair at both corners.
+# The insertion check then reads the saved tree at the slow corner alone.
+CTS_SCRIPTS := flow/common.tcl flow/settings.tcl flow/cts.tcl flow/channels.tcl flow/flow_checks.tcl \
+  flow/scan_stitch.tcl flow/scan_order.tcl
+
+$(CTS_DIR)/inputs.sha: FORCE | $(PLACE_DIR)/3_place.odb
+	$(call stamp,$(PLACE_DIR)/3_place.odb $(SDC_FILE) $(CTS_SCRIPTS) tools/tools.mk,$(FAST_LIB_FILES) $(DONT_USE_CELLS))
+
+$(CTS_DIR)/4_cts.odb: $(CTS_DIR)/inputs.sha
+	$(call run_layout,flow/cts.tcl,$(CTS_DIR)/cts.log,$(TWO_CORNERS) PLACE_ODB=$(PLACE_DIR)/3_place.odb STAGE_DIR=$(CTS_DIR))
+	@grep -E "^timing |^cells:|^macro clock" $(CTS_DIR)/cts.log
+
+$(CTS_DIR)/insertion.ok: $(CTS_DIR)/4_cts.odb flow/insertion.tcl flow/common.tcl flow/settings.tcl
+	$(call run_layout,flow/insertion.tcl,$(CTS_DIR)/insertion.log,CTS_ODB=$(CTS_DIR)/4_cts.odb STAGE_DIR=$(CTS_DIR))
+	grep "^insertion" $(CTS_DIR)/insertion.log | tee $@
+
+cts: $(CTS_DIR)/insertion.ok
+
+# ROUTING
+# Global routing, with a repair on its wires, stops on overflow or on setup slack
+# under the floor in the settings, and detailed routing starts only after it.
+GRT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/global_route.tcl flow/channels.tcl flow/flow_checks.tcl
+ROUTE_SCRIPTS := flow/common.tcl flow/settings.tcl flow/detailed_route.tcl flow/flow_checks.tcl
+
+$(ROUTE_DIR)/grt_inputs.sha: FORCE | $(CTS_DIR)/insertion.ok
+	$(call stamp,$(CTS_DIR)/4_cts.odb $(SDC_FILE) $(GRT_SCRIPTS) tools/tools.mk,$(FAST_LIB_FILES) $(DONT_USE_CELLS))
+
+$(ROUTE_DIR)/5_1_grt.odb: $(ROUTE_DIR)/grt_inputs.sha
+	$(call run_layout,flow/global_route.tcl,$(ROUTE_DIR)/global_route.log,$(TWO_CORNERS) CTS_ODB=$(CTS_DIR)/4_cts.odb STAGE_DIR=$(ROUTE_DIR))
+	@grep -E "^timing |^cells:" $(ROUTE_DIR)/global_route.log
+
+$(ROUTE_DIR)/route_inputs.sha: FORCE | $(ROUTE_DIR)/5_1_grt.odb
+	$(call stamp,$(ROUTE_DIR)/5_1_grt.odb $(ROUTE_SCRIPTS) tools/tools.mk,$(FAST_LIB_FILES))
+
+$(ROUTE_DIR)/5_2_route.odb: $(ROUTE_DIR)/route_inputs.sha
+	$(call run_layout,flow/detailed_route.tcl,$(ROUTE_DIR)/detailed_route.log,$(TWO_CORNERS) GRT_ODB=$(ROUTE_DIR)/5_1_grt.odb STAGE_DIR=$(ROUTE_DIR))
+	@echo "router violations left: $$(grep -c '^violation type' $(ROUTE_DIR)/route_drc.rpt || true)"
+
+route: $(ROUTE_DIR)/5_2_route.odb
+
+# FINAL
+FINAL_SCRIPTS := flow/common.tcl flow/settings.tcl flow/final.tcl flow/flow_checks.tcl
+
+$(FINAL_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/5_2_route.odb
+	$(call stamp,$(ROUTE_DIR)/5_2_route.odb $(SDC_FILE) $(FINAL_SCRIPTS) tools/tools.mk,$(FAST_LIB_FILES))
+
+$(FINAL_DIR)/6_final.odb: $(FINAL_DIR)/inputs.sha
+	$(call run_layout,flow/final.tcl,$(FINAL_DIR)/final.log,$(TWO_CORNERS) ROUTE_ODB=$(ROUTE_DIR)/5_2_route.odb STAGE_DIR=$(FINAL_DIR))
+	@grep -E "^timing |^cells:" $(FINAL_DIR)/final.log
+
+# Static drop at the slow corner, with the macros' powers of the limits
+$(FINAL_DIR)/ir.ok: $(FINAL_DIR)/6_final.odb flow/ir.tcl flow/common.tcl flow/settings.tcl
+	$(call run_layout,flow/ir.tcl,$(FINAL_DIR)/ir.log,IR_ODB=$(FINAL_DIR)/6_final.odb STAGE_DIR=$(FINAL_DIR))
+	grep "^ir " $(FINAL_DIR)/ir.log | tee $@
+
+# Pictures of the layout and of the global router's congestion, small enough for a page
+$(FINAL_DIR)/6_final.png: $(FINAL_DIR)/6_final.odb flow/render.tcl
+	env $(LAYOUT_VIEWS) QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DIR)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.4 IMAGE_SIGNALS=false \
+	  $(OPENROAD) -no_splash -exit flow/render.tcl > $(FINAL_DIR)/render.log 2>&1
+
+$(ROUTE_DIR)/congestion.png: $(ROUTE_DIR)/5_1_grt.odb flow/congestion_map.py
+	$(PYTHON_EXE) flow/congestion_map.py --def $(ROUTE_DIR)/5_1_grt.def --report $(ROUTE_DIR)/congestion.rpt \
+	  --macro-lefs $(MACRO_LEFS) --width 800 --out $@
+
+final: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/ir.ok $(FINAL_DIR)/6_final.png $(ROUTE_DIR)/congestion.png
+
+# GDS
+# The final DEF streamed with the cells' layouts by KLayout. The macros have no
+# layout in the kit and keep their LEF views.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE ?= python3
+
+$(FINAL_DIR)/6_final.gds: $(FINAL_DIR)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --tech $(KLAYOUT_TECH) --def $(FINAL_DIR)/6_final.def \
+	  --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) --out $@ > $(FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@tail -3 $(FINAL_DIR)/gds.log
+
+gds: $(FINAL_DIR)/6_final.gds
+
 # FLOORPLAN AND SCAN CHECK
 # The script judges the floorplan and placed DEFs, and the flow's settings, against
 # the floorplan and scan targets. It runs in the open timer's own session.
@@ -139,3 +233,31 @@ equivalence: $(PLACE_DIR)/3_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# CONTINUOUS INTEGRATION
+# Four steps, each a pass or a fail: the sign-off groups that need only the
+# sources (with mutants), the flow through placement with its own checks and
+# the equivalence proof, and the early sign-off on the placed DEF. The first
+# runs beside the flow to keep CI near 20 minutes.
+SIGNOFF_CONFIG := signoff/beira_voq.toml
+CI_DIR := build/ci
+
+.PHONY: ci
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@( signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 6 \
+	     > $(CI_DIR)/signoff_sources.log 2>&1; echo $$? > $(CI_DIR)/signoff_sources.rc ) &
+	@$(MAKE) --no-print-directory ci-flow > $(CI_DIR)/flow.log 2>&1; echo $$? > $(CI_DIR)/flow.rc
+	@if [ "$$(cat $(CI_DIR)/flow.rc)" = 0 ]; then \
+	   signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def --out build/signoff/early -j 4 \
+	     > $(CI_DIR)/signoff_early.log 2>&1; echo $$? > $(CI_DIR)/signoff_early.rc; \
+	 else echo "not run: the flow failed" > $(CI_DIR)/signoff_early.log; echo 1 > $(CI_DIR)/signoff_early.rc; fi
+	@while [ ! -e $(CI_DIR)/signoff_sources.rc ]; do sleep 5; done
+	@passed=0; failed=0; \
+	 for step in signoff_sources flow signoff_early; do \
+	   echo "== $$step"; tail -n 25 $(CI_DIR)/$$step.log; \
+	   if [ "$$(cat $(CI_DIR)/$$step.rc)" = 0 ]; then passed=$$((passed+1)); echo "PASS $$step"; \
+	   else failed=$$((failed+1)); echo "FAIL $$step"; fi; \
+	 done; \
+	 echo "$$passed passed, $$failed failed"; \
+	 [ $$failed = 0 ]

@@ -9,8 +9,20 @@ read_lef $env(TECH_LEF)
 foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat $env(LIB_FILES) $env(MACRO_LIB_FILES)] {
-  read_liberty $lib
+# From the clock tree on, each step is timed at the slow and the fast corner. The
+# macros have one typical view, which serves both.
+if {[info exists env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib [concat $env(LIB_FILES) $env(MACRO_LIB_FILES)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $env(FAST_LIB_FILES) $env(MACRO_LIB_FILES)] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $env(LIB_FILES) $env(MACRO_LIB_FILES)] {
+    read_liberty $lib
+  }
 }
 
 proc load_stage {odb} {
@@ -30,11 +42,43 @@ proc set_parasitics {} {
 proc save_stage {name} {
   write_db $::stage_dir/$name.odb
   write_def $::stage_dir/$name.def
-  # Taps carry no logic and have no timing view.
-  write_verilog -remove_cells {TAPCELL*} $::stage_dir/$name.v
+  # Taps and fillers carry no logic and have no timing view.
+  write_verilog -remove_cells {TAPCELL* FILLER*} $::stage_dir/$name.v
 }
 
 # Flattened names keep the hierarchy as escaped dividers, which path queries do not use.
 proc inst_name {inst} {
   string map {"\\/" "/"} [$inst getName]
+}
+
+# Setup and hold at each corner loaded
+proc report_corner_slacks {} {
+  set corners {{}}
+  if {[info exists ::env(FAST_LIB_FILES)]} {
+    set corners {slow fast}
+  }
+  foreach corner $corners {
+    set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    puts [format "timing %-4s setup wns %.1f tns %.1f hold wns %.1f tns %.1f" $corner \
+      [sta::worst_slack {*}$scope -max] [sta::total_negative_slack {*}$scope -max] \
+      [sta::worst_slack {*}$scope -min] [sta::total_negative_slack {*}$scope -min]]
+  }
+}
+
+# Placed cells by threshold flavor, taps and macros aside
+proc report_cell_count {} {
+  set flavors {L 0 R 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavor]} {
+      dict incr flavors $flavor
+    }
+  }
+  set placed [tcl::mathop::+ {*}[dict values $flavors]]
+  puts [format "cells: %d placed, LVT %d, RVT %d, SLVT %d (%.1f%%)" $placed \
+    [dict get $flavors L] [dict get $flavors R] [dict get $flavors SL] \
+    [expr {100.0 * [dict get $flavors SL] / $placed}]]
 }

@@ -59,20 +59,7 @@ check_constraints
 # REPORTS
 estimate_parasitics -placement
 report_design_area
-set flavors {L 0 R 0 SL 0}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
-    continue
-  }
-  if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavor]} {
-    dict incr flavors $flavor
-  }
-}
-set placed_cells [tcl::mathop::+ {*}[dict values $flavors]]
-puts [format "cells: %d placed, LVT %d, RVT %d, SLVT %d (%.1f%%)" $placed_cells \
-  [dict get $flavors L] [dict get $flavors R] [dict get $flavors SL] \
-  [expr {100.0 * [dict get $flavors SL] / $placed_cells}]]
+report_cell_count
 puts "timing after placement:"
 report_worst_slack -max -digits 1
 report_tns -digits 1

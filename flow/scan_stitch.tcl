@@ -167,7 +167,7 @@ proc stitch_scan_chains {block} {
         $latch setPlacementStatus PLACED
         [$latch findITerm CLK] connect [[$inst findITerm CLK] getNet]
         [$latch findITerm D] connect $input
-        set input [odb::dbNet_create $block "scan_lockup_$chain"]
+        set input [odb::dbNet_create $block "scan_lockup_${chain}_q"]
         [$latch findITerm Q] connect $input
       }
     }

@@ -17,12 +17,22 @@ set credit_pin_span      30.0  ;# north end of the east edge
 
 # POWER GRID
 set supply_pin_layer M9
+set ir_drop_limit    2.0       ;# percent of the supply on each rail
+set ir_supply        0.63      ;# the slow corner's supply
+set macro_power_mw   {fakeram7_256x256 3.0 fakeram7_64x256 1.2 fakeram_256x64 0.8 fakeram7_256x32 0.5}
 
 # ROUTING
 set signal_layer_low  M2
 set signal_layer_high M7
 set clock_layer_low   M5
 set clock_layer_high  M7
+set routing_adjustment 0.3
+set route_least_slack -20.0    ;# setup slack at global route below which detailed routing waits
+set route_setup_margin 15.0    ;# extraction took 10 to 15 ps of slow setup from the global routes
+set route_hold_margin 15.0     ;# and 5 to 10 ps of fast hold
+set route_slew_margin 30       ;# percent; slow edges into hold cells made them several times slower
+set route_time_limit  2400     ;# seconds of detailed routing before it stops
+set filler_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # SCAN
 set scan_chain_count 16
@@ -36,3 +46,23 @@ set lockup_master    DLLx1_ASAP7_75t_L
 # PLACEMENT
 set port_buffer      BUFx4_ASAP7_75t_L
 set place_density    0.62
+
+# CLOCK TREE
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers     {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_ndr         full
+set clock_max_skew    40.0
+set macro_clock_pin   clk
+# The fakeram views ask 50 ps of hold at every corner, and a lead set at the slow
+# corner shrinks to about half at the fast one.
+set macro_clock_lead  110.0
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_step  100.0    ;# between repeaters of a macro's clock chain
+set macro_clock_stage_delay 25.0  ;# first guess of a chain's delay, its first repeater
+set macro_clock_wire_delay 0.45   ;# and each um of its way
+set macro_clock_trials 12
+set macro_clock_passes 2
+set divider_root_pins {u_clock_div/u_toggle CLK u_clock_div/u_test_mux A1}
+set forward_buffer    u_clock_div/u_forward
+set insertion_limits  {clk 350 clk_axi 420}
+set hold_margin       10.0

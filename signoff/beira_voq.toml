@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/beira_voq.v"
-def = "build/flow/place/3_place.def"
+def = "build/flow/final/6_final.def"
+gds = "build/flow/final/6_final.gds"
 
 # MODES
 [[mode]]
