@@ -42,3 +42,102 @@ fill and decap cells. Each run's record is beside this file.
      - \-
      - 12,216
      - 67,304
+   * - 03
+     - 95cb462, CTS
+     - 64
+     - clock tree
+     - -882
+     - -718k
+     - -643
+     - \-
+     - \-
+     - 14,555
+     - 85,588
+   * - 04
+     - 95cb462, CTS
+     - 64
+     - clock tree
+     - -65.0
+     - -1,825
+     - +9.6
+     - \-
+     - \-
+     - 14,086
+     - 85,312
+   * - 05
+     - 95cb462, route
+     - 64
+     - final (scratch)
+     - +20.8
+     - 0
+     - -4.7
+     - 0
+     - 0
+     - 14,147
+     - 87,868
+   * - 06
+     - d25c435, route
+     - 48
+     - global route (stopped)
+     - -189
+     - -356
+     - +9.7
+     - 0
+     - \-
+     - 12,510
+     - 71,103
+   * - 07
+     - d25c435, route
+     - 48
+     - final, sign-off timing
+     - -23.6 (sign-off -71.9)
+     - -111
+     - +6.8 (sign-off -4.3)
+     - 0
+     - 0
+     - 12,546
+     - 71,169
+   * - 10
+     - d25c435, route
+     - 48
+     - final
+     - +46.9
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 12,419
+     - 69,315
+   * - 11
+     - d25c435, route
+     - 48
+     - final
+     - +24.3
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 12,753
+     - 74,918
+   * - 12
+     - d25c435, df8cd8e
+     - 48
+     - final, sign-off timing
+     - +17.4 (sign-off +46.3)
+     - 0
+     - +5.7 (sign-off +0.0)
+     - 0
+     - 0
+     - 12,769
+     - 75,089
+   * - 13
+     - d25c435, route
+     - 48
+     - final
+     - -129.6
+     - -1,693
+     - +5.3
+     - 0
+     - 0
+     - 13,159
+     - 79,691
