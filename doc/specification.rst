@@ -60,7 +60,8 @@ engine read one cell across the four banks and send it on the east edge.
        ``beira_voq_clock_gate``
      - one fakeram macro each (instance ``u_macro``), one ICG cell
 
-``NUM_VOQ`` is a parameter of every unit, 64 by default and 48 to 64 legal.
+``NUM_VOQ`` is a parameter of every unit, 48 to 64 legal. The top level sets
+it to 48, the count nearest the planned cell count (run 01).
 It is set from the first synthesis. The tail and head tables scale with it
 (about 210 cells and 45 um² a queue, estimate), and throughput does not.
 
@@ -128,11 +129,12 @@ Resets
 
 - Each domain has a ``beira_voq_reset_sync``. Two flops sample the pin
   without an asynchronous clear, so every reset asserts and releases on a
-  clock edge of its own domain. A third plain flop follows them.
-- The second flop's output (``rst_port_n``) resets only the port-ready flops:
-  ``in_ready`` in the core, and ``s_axi_awready``, ``s_axi_wready`` and
-  ``s_axi_arready`` in the AXI domain. The third flop's output resets the rest
-  of the domain one edge later. So no port takes a transfer while the logic
+  clock edge of its own domain.
+- The second flop's output resets only the port-ready flops: ``in_ready`` in
+  the core, and ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` in
+  the AXI domain. A plain flop after it resets the rest of the domain one
+  edge later (one in the top level for the store and the counters, one in the
+  ingress, one in the AXI slave). So no port takes a transfer while the logic
   behind it is in reset (O2).
 - All other logic uses synchronous resets, and no flop has an asynchronous
   one. This suits ASAP7, whose scan flop has no reset pin. It also avoids a
@@ -1208,7 +1210,7 @@ Test
 - Full mux-D scan with the SDFH scan flops, in 16 chains balanced to within
   one flop. About 20,190 flops are in chains, some 1,262 a chain, which is
   12.6 us a load at the 100 MHz shift clock (estimate).
-- The two reset synchronizers and the divider (seven flops) are the only
+- The two reset synchronizers and the divider (five flops) are the only
   flops outside the chains. A synchronous reset acts on the D input, which
   the scan multiplexer bypasses in shift, so a reset does not disturb a shift.
 - Chains are stitched by location after global placement, and the layout
