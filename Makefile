@@ -211,6 +211,29 @@ $(PLACE_DIR)/3_place.png: $(PLACE_DIR)/3_place.odb flow/render.tcl
 	env $(LAYOUT_VIEWS) QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACE_DIR)/3_place.def IMAGE_FILE=$@ \
 	  $(OPENROAD) -no_splash -exit flow/render.tcl > $(PLACE_DIR)/render.log 2>&1
 
+# FLOW STEPS OF CI
+# Synthesis through global and detailed placement. Each stage stops on an unconstrained
+# endpoint, a constraint that names nothing, an illegal macro or an unconnected supply.
+# The floorplan check and the equivalence of the placed netlist follow, and the placed
+# DEF is left for the early sign-off.
+ci-flow: check-floorplan equivalence
+	@grep -E "^timing |^worst slack|^tns|^cells:" $(PLACE_DIR)/place.log
+	@echo "placed DEF for the early sign-off: $(PLACE_DIR)/3_place.def"
+
+# CONGESTION
+# Global routing of the placed design, outside CI, to read its congestion
+congestion: $(PLACE_DIR)/3_place.odb
+	$(call run_layout,flow/congestion.tcl,$(PLACE_DIR)/congestion.log,PLACE_ODB=$(PLACE_DIR)/3_place.odb STAGE_DIR=$(PLACE_DIR))
+	@echo "gcells over the adjusted capacity: $$(grep -c '^violation type' $(PLACE_DIR)/congestion.rpt), listed in $(PLACE_DIR)/congestion.rpt"
+
+# EQUIVALENCE
+# The last netlist of the placement flow against the RTL
+equivalence: $(PLACE_DIR)/3_place.odb
+	$(call run_equivalence,$(PLACE_DIR)/3_place.v)
+
+clean-flow:
+	rm -rf $(BUILD)
+
 # CONTINUOUS INTEGRATION
 # Each step is a pass or a fail: the sign-off groups that need only the sources
 # (with mutants), the flow through placement with the floorplan and scan check,
