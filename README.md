@@ -22,7 +22,7 @@ yet, and the items below marked open are misses or unmeasured.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Setup at SS, 5% OCV, 25 ps uncertainty | 889 ps, slack >= 0 | +46.3 ps, func and shift | sign-off slack, run 12 |
-| Hold at FF and SS, 10 ps uncertainty | slack >= 0 | +0.0 ps at FF | sign-off slack, run 12 |
+| Hold at FF and SS, 10 ps uncertainty | slack >= 0 | +0.0 ps at FF, +24.4 ps at SS | sign-off slack, run 12 |
 | Slew, capacitance, fanout | Liberty's | 27 slew pins over (open) | sign-off electrical, run 12 |
 | Ingress rate, sustained | >= 98% | 99.92% | bench `workload`, sign-off bench |
 | Egress rate, sustained | >= 98% | 99.47% | bench `workload`, sign-off bench |
@@ -51,9 +51,9 @@ and the synthesis, layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off groups lock, design, bench and mutants; the flow through placement with the floorplan and scan check and the equivalence proof; the early sign-off on the placed DEF |
+| `make ci` | The test command: sign-off groups lock, design, bench and mutants; the flow through placement with the floorplan and scan check; the equivalence proof of the placed netlist (a listed miss, see signoff/pending); the early sign-off on the placed DEF |
 | `make synth`, `floorplan`, `place` | The flow stage by stage; each stage reruns only when the content of its inputs changes |
-| `make cts`, `route`, `final` | Clock tree, routing, the final database, DEF and GDS |
+| `make cts`, `route`, `final`, `gds` | Clock tree, routing, the final database with its DEF, IR estimate and pictures, and the GDS |
 | `make model` | The two Murphi protocol models (outside CI) |
 | `signoff run signoff/beira_voq.toml` | The whole sign-off |
 
