@@ -70,8 +70,11 @@ Open after these runs
   difference. Two job variants were tried on the same netlist and ended the
   same way: the resets named (``rst_n`` and ``s_axi_aresetn`` low for six
   cycles, 682 s), and that plus the checker's setting that lets registers
-  the reset leaves unset be chosen after it (1,059 s). The same job proved run 02's placed netlist, before the reset
-  and close-timer changes, so those changes are where to look first.
+  the reset leaves unset be chosen after it (1,059 s). The synthesized
+  netlist of the same RTL ends the same way (1,217 registers unknown, no
+  differing run found), so the layout steps are not the cause. The same job
+  proved run 02's placed netlist, before the reset and close-timer changes,
+  so those changes are where to look first.
 - Hold buffers from the 15 ps margin at global route: 75,089 cells against
   about 62,700 placed.
 - RTL changes proposed by these runs: a head register for each bank write
