@@ -55,3 +55,35 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch where a chain passes from the clk tree to the clk_axi tree"
+
+# PORTS THE REGISTER FILE DOES NOT USE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY (interface specification, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+         "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[16]", "s_axi_wdata[17]",
+         "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+         "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]",
+         "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+         "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the protection bits and address bits 1:0 are ignored, and no register field lies above bit 15 (interface specification, Registers)"
+
+# RESETS
+# In shift the reset pins are held, and the chains are the only paths.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.u_stage1"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and reaches only the first stage of its two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+to = ["u_reset_axi.u_stage1"]
+modes = ["func"]
+reason = "the AXI4-Lite reset pin is asynchronous and reaches only the first stage of its two-flop synchronizer on clk_axi"
