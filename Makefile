@@ -11,11 +11,12 @@ FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR   := $(BUILD)/place
 CTS_DIR     := $(BUILD)/cts
 ROUTE_DIR   := $(BUILD)/route
+ECO_DIR     := $(BUILD)/eco
 FINAL_DIR   := $(BUILD)/final
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place check-floorplan picture congestion equivalence ci-flow clean-flow ci FORCE
+.PHONY: all synth floorplan place eco check-floorplan picture congestion equivalence ci-flow clean-flow ci FORCE
 
 all: place
 
@@ -120,7 +121,7 @@ $(CTS_DIR)/4_cts.odb: $(CTS_DIR)/inputs.sha
 	@grep -E "^timing |^cells:|^macro clock" $(CTS_DIR)/cts.log
 
 $(CTS_DIR)/insertion.ok: $(CTS_DIR)/4_cts.odb flow/insertion.tcl flow/common.tcl flow/settings.tcl
-	$(call run_layout,flow/insertion.tcl,$(CTS_DIR)/insertion.log,CTS_ODB=$(CTS_DIR)/4_cts.odb STAGE_DIR=$(CTS_DIR))
+	$(call run_layout,flow/insertion.tcl,$(CTS_DIR)/insertion.log,INSERTION_ODB=$(CTS_DIR)/4_cts.odb STAGE_DIR=$(CTS_DIR))
 	grep "^insertion" $(CTS_DIR)/insertion.log | tee $@
 
 cts: $(CTS_DIR)/insertion.ok
@@ -147,14 +148,29 @@ $(ROUTE_DIR)/5_2_route.odb: $(ROUTE_DIR)/route_inputs.sha
 
 route: $(ROUTE_DIR)/5_2_route.odb
 
+# ECO
+# Slew, load, setup and hold repaired on the extracted wires of the routed design,
+# and the changed nets routed again.
+ECO_SCRIPTS := flow/common.tcl flow/settings.tcl flow/eco.tcl flow/flow_checks.tcl
+
+$(ECO_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/5_2_route.odb
+	$(call stamp,$(ROUTE_DIR)/5_2_route.odb $(SDC_FILE) $(ECO_SCRIPTS) tools/tools.mk,$(FAST_LIB_FILES) $(DONT_USE_CELLS))
+
+$(ECO_DIR)/5_3_eco.odb: $(ECO_DIR)/inputs.sha
+	$(call run_layout,flow/eco.tcl,$(ECO_DIR)/eco.log,$(TWO_CORNERS) ROUTE_ODB=$(ROUTE_DIR)/5_2_route.odb STAGE_DIR=$(ECO_DIR))
+	@grep -E "^timing |^cells:" $(ECO_DIR)/eco.log
+	@echo "router violations left: $$(grep -c '^violation type' $(ECO_DIR)/eco_drc.rpt || true)"
+
+eco: $(ECO_DIR)/5_3_eco.odb
+
 # FINAL
 FINAL_SCRIPTS := flow/common.tcl flow/settings.tcl flow/final.tcl flow/flow_checks.tcl
 
-$(FINAL_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/5_2_route.odb
-	$(call stamp,$(ROUTE_DIR)/5_2_route.odb $(SDC_FILE) $(FINAL_SCRIPTS) tools/tools.mk,$(FAST_LIB_FILES))
+$(FINAL_DIR)/inputs.sha: FORCE | $(ECO_DIR)/5_3_eco.odb
+	$(call stamp,$(ECO_DIR)/5_3_eco.odb $(SDC_FILE) $(FINAL_SCRIPTS) tools/tools.mk,$(FAST_LIB_FILES))
 
 $(FINAL_DIR)/6_final.odb: $(FINAL_DIR)/inputs.sha
-	$(call run_layout,flow/final.tcl,$(FINAL_DIR)/final.log,$(TWO_CORNERS) ROUTE_ODB=$(ROUTE_DIR)/5_2_route.odb STAGE_DIR=$(FINAL_DIR))
+	$(call run_layout,flow/final.tcl,$(FINAL_DIR)/final.log,$(TWO_CORNERS) ROUTE_ODB=$(ECO_DIR)/5_3_eco.odb STAGE_DIR=$(FINAL_DIR))
 	@grep -E "^timing |^cells:" $(FINAL_DIR)/final.log
 
 # Static drop at the slow corner, with the macros' powers of the limits
@@ -233,6 +249,58 @@ equivalence: $(PLACE_DIR)/3_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# TARGETS ON THE FINAL DATABASE
+# Insertion on the extracted tree at SS, and the outline and threshold-flavor targets
+# of the final layout, which the sign-off command does not measure.
+FROZEN_DIE ?=
+
+$(FINAL_DIR)/insertion.ok: $(FINAL_DIR)/6_final.odb flow/insertion.tcl flow/common.tcl flow/settings.tcl
+	$(call run_layout,flow/insertion.tcl,$(FINAL_DIR)/insertion.log,INSERTION_EXTRACTED=1 INSERTION_ODB=$(FINAL_DIR)/6_final.odb STAGE_DIR=$(FINAL_DIR))
+	grep "^insertion" $(FINAL_DIR)/insertion.log | tee $@
+
+insertion: $(FINAL_DIR)/insertion.ok
+
+targets: $(FINAL_DIR)/6_final.odb flow/targets.tcl
+	env $(LAYOUT_VIEWS) DEF_FILE=$(FINAL_DIR)/6_final.def FROZEN_DIE="$(FROZEN_DIE)" \
+	  $(OPENROAD) -no_splash -exit flow/targets.tcl > $(FINAL_DIR)/targets.log 2>&1 \
+	  || { grep -E "^(ok|FAIL|note)|targets|Error" $(FINAL_DIR)/targets.log; exit 1; }
+	@grep -E "^(ok|FAIL|note)|targets" $(FINAL_DIR)/targets.log
+
+# SIGN-OFF
+# Every stage to GDS, then the sign-off command over every check in both modes, and
+# beside it the project's own checks. Each step is a pass, a miss that signoff/pending
+# lists under the step's name, or a fail. The command reads the list itself.
+SIGNOFF_RUN_DIR := build/signoff_run
+SIGNOFF_STEPS := signoff floorplan insertion targets scan_chains scan_flush reset_x equivalence_final
+SIGNOFF_OWN_TARGETS := floorplan=check-floorplan insertion=insertion targets=targets \
+  scan_chains=scan-chains scan_flush=scan-flush reset_x=reset-x equivalence_final=equivalence-final
+
+.PHONY: signoff insertion targets
+signoff:
+	@rm -rf $(SIGNOFF_RUN_DIR) && mkdir -p $(SIGNOFF_RUN_DIR)
+	$(MAKE) --no-print-directory gds final check-floorplan
+	@( signoff run $(SIGNOFF_CONFIG) -j 6 > $(SIGNOFF_RUN_DIR)/signoff.log 2>&1; \
+	   echo $$? > $(SIGNOFF_RUN_DIR)/signoff.rc ) &
+	@for pair in $(SIGNOFF_OWN_TARGETS); do \
+	   step=$${pair%%=*}; target=$${pair#*=}; \
+	   $(MAKE) --no-print-directory $$target > $(SIGNOFF_RUN_DIR)/$$step.log 2>&1; \
+	   echo $$? > $(SIGNOFF_RUN_DIR)/$$step.rc; \
+	 done
+	@while [ ! -e $(SIGNOFF_RUN_DIR)/signoff.rc ]; do sleep 10; done
+	@passed=0; listed=0; failed=0; \
+	 for step in $(SIGNOFF_STEPS); do \
+	   echo "== $$step"; tail -n 30 $(SIGNOFF_RUN_DIR)/$$step.log; \
+	   if [ "$$(cat $(SIGNOFF_RUN_DIR)/$$step.rc)" = 0 ]; then \
+	     if [ $$step = signoff ] && ! tail -n 1 $(SIGNOFF_RUN_DIR)/$$step.log | grep -q "SIGNOFF PASS"; then \
+	       listed=$$((listed+1)); echo "MISS $$step: $$(tail -n 1 $(SIGNOFF_RUN_DIR)/$$step.log)"; \
+	     else passed=$$((passed+1)); echo "PASS $$step"; fi; \
+	   elif grep -q "^$$step " signoff/pending 2>/dev/null; then listed=$$((listed+1)); \
+	     echo "MISS $$step, listed in signoff/pending: $$(grep "^$$step " signoff/pending)"; \
+	   else failed=$$((failed+1)); echo "FAIL $$step"; fi; \
+	 done; \
+	 echo "sign-off: $$passed passed, $$listed listed misses, $$failed failed"; \
+	 [ $$failed = 0 ]
 
 # CONTINUOUS INTEGRATION
 # Each step is a pass or a fail: the sign-off groups that need only the sources

@@ -66,3 +66,9 @@ set divider_root_pins {u_clock_div/u_toggle CLK u_clock_div/u_test_mux A1}
 set forward_buffer    u_clock_div/u_forward
 set insertion_limits  {clk 350 clk_axi 420}
 set hold_margin       10.0
+
+# ECO ON THE ROUTED DESIGN
+set eco_slew_margin  10        ;# percent; extraction here read 5% over sign-off's slew
+set eco_cap_margin   10
+set eco_setup_margin 10.0    ;# only where setup misses
+set eco_hold_margin  0.0     ;# only where hold misses
