@@ -21,6 +21,7 @@ SHELL := /bin/bash
 all: place
 
 include tools/tools.mk
+include tools/sim.mk
 -include model/model.mk
 
 # SOURCES
@@ -247,6 +248,10 @@ congestion: $(PLACE_DIR)/3_place.odb
 equivalence: $(PLACE_DIR)/3_place.odb
 	$(call run_equivalence,$(PLACE_DIR)/3_place.v)
 
+# The final netlist against the RTL, for make signoff
+equivalence-final: $(FINAL_DIR)/6_final.odb
+	$(call run_equivalence,$(FINAL_DIR)/6_final.v)
+
 clean-flow:
 	rm -rf $(BUILD)
 
@@ -276,7 +281,7 @@ SIGNOFF_STEPS := signoff floorplan insertion targets scan_chains scan_flush rese
 SIGNOFF_OWN_TARGETS := floorplan=check-floorplan insertion=insertion targets=targets \
   scan_chains=scan-chains scan_flush=scan-flush reset_x=reset-x equivalence_final=equivalence-final
 
-.PHONY: signoff insertion targets
+.PHONY: signoff insertion targets equivalence-final
 signoff:
 	@rm -rf $(SIGNOFF_RUN_DIR) && mkdir -p $(SIGNOFF_RUN_DIR)
 	$(MAKE) --no-print-directory gds final check-floorplan
@@ -304,7 +309,7 @@ signoff:
 
 # CONTINUOUS INTEGRATION
 # Each step is a pass or a fail: the sign-off groups that need only the sources
-# (with mutants), the flow through placement with the floorplan and scan check,
+# (with coverage and mutants), the flow through placement with the floorplan and scan check,
 # the equivalence proof of the placed netlist, and the early sign-off on the
 # placed DEF. The first runs beside the others to keep CI near 20 minutes. A
 # failing step of our own that signoff/pending lists under its name (a key
@@ -317,7 +322,7 @@ CI_STEPS := signoff_sources flow equivalence signoff_early
 .PHONY: ci
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@( signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 6 \
+	@( signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 6 \
 	     > $(CI_DIR)/signoff_sources.log 2>&1; echo $$? > $(CI_DIR)/signoff_sources.rc ) &
 	@$(MAKE) --no-print-directory check-floorplan > $(CI_DIR)/flow.log 2>&1; echo $$? > $(CI_DIR)/flow.rc
 	@if [ "$$(cat $(CI_DIR)/flow.rc)" = 0 ]; then \
@@ -337,3 +342,6 @@ ci:
 	 done; \
 	 echo "$$passed passed, $$failed failed"; \
 	 [ $$failed = 0 ]
+
+# GATE-LEVEL CHECKS
+include tb/gate/gate.mk

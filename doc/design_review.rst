@@ -195,3 +195,14 @@ specification, the models and the RTL were written.
        fit revision B's 445 ps input budget with most of the other 444 ps to
        spare.
      - port timing of both revisions (revision A placed, run 02)
+   * - O8
+     - medium
+     - own: both resets from power-up at their minimum lengths. The core runs
+       again from ``clk`` edge 7, while the AXI registers that its close and
+       request timers compare against are cleared only at edge 6 or 7. In the
+       four-state simulation of the netlist both timers go unknown and stay
+       so, and ``req_valid`` and ``in_ready`` follow.
+     - The interface specification asks for ``rst_n`` to stay low from
+       power-up for the AXI reset's 8 cycles of ``clk``. In silicon the
+       timers clear through their own compares, so no RTL change was made.
+     - four-state reset check ``make reset-x``, RTL and final netlist

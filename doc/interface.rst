@@ -361,6 +361,12 @@ The minimum length of ``rst_n`` is 4 cycles of ``clk`` and of
 synchronizer and one clearing edge with a cycle of margin. Each clears its
 domain in one edge, so no pipeline or handshake needs longer.
 
+At power-up every flop is unknown, and the core reads CLOSE_AGE, REQ_THRESHOLD
+and REQ_AGE from the AXI register file. Both pins must therefore be low from
+power-up, and ``rst_n`` must then stay low for at least 8 cycles of ``clk``,
+the AXI reset's minimum, so that the registers hold their reset values before
+the core runs. After that each reset may be used alone at its own minimum.
+
 ``s_axi_aclk`` runs whenever ``clk`` runs, also during either reset, so an AXI
 master sees clock edges while it is reset. It is ``clk`` divided by two, so
 both of its edges follow rising edges of ``clk``. Which rising edges of
