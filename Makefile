@@ -258,7 +258,8 @@ clean-flow:
 # TARGETS ON THE FINAL DATABASE
 # Insertion on the extracted tree at SS, and the outline and threshold-flavor targets
 # of the final layout, which the sign-off command does not measure.
-FROZEN_DIE ?=
+# The die in um, fixed at RTL freeze
+FROZEN_DIE ?= 311.310 259.740
 
 $(FINAL_DIR)/insertion.ok: $(FINAL_DIR)/6_final.odb flow/insertion.tcl flow/common.tcl flow/settings.tcl
 	$(call run_layout,flow/insertion.tcl,$(FINAL_DIR)/insertion.log,INSERTION_EXTRACTED=1 INSERTION_ODB=$(FINAL_DIR)/6_final.odb STAGE_DIR=$(FINAL_DIR))
@@ -275,7 +276,8 @@ targets: $(FINAL_DIR)/6_final.odb flow/targets.tcl
 # SIGN-OFF
 # Every stage to GDS, then the sign-off command over every check in both modes, and
 # beside it the project's own checks. Each step is a pass, a miss that signoff/pending
-# lists under the step's name, or a fail. The command reads the list itself.
+# lists under the step's name, or a fail. The command reads the list itself, and
+# records its figures in runs/signoff.csv, which is committed after the run.
 SIGNOFF_RUN_DIR := build/signoff_run
 SIGNOFF_STEPS := signoff floorplan insertion targets scan_chains scan_flush reset_x equivalence_final
 SIGNOFF_OWN_TARGETS := floorplan=check-floorplan insertion=insertion targets=targets \
@@ -285,7 +287,7 @@ SIGNOFF_OWN_TARGETS := floorplan=check-floorplan insertion=insertion targets=tar
 signoff:
 	@rm -rf $(SIGNOFF_RUN_DIR) && mkdir -p $(SIGNOFF_RUN_DIR)
 	$(MAKE) --no-print-directory gds final check-floorplan
-	@( signoff run $(SIGNOFF_CONFIG) -j 6 > $(SIGNOFF_RUN_DIR)/signoff.log 2>&1; \
+	@( signoff run $(SIGNOFF_CONFIG) --record -j 6 > $(SIGNOFF_RUN_DIR)/signoff.log 2>&1; \
 	   echo $$? > $(SIGNOFF_RUN_DIR)/signoff.rc ) &
 	@for pair in $(SIGNOFF_OWN_TARGETS); do \
 	   step=$${pair%%=*}; target=$${pair#*=}; \
