@@ -73,7 +73,8 @@ specification, the models and the RTL were written.
        460 to 550 ps of insertion against 420.
      - The divider sits by the ``clk`` pin and is clocked from the trunk's
        root, outside the balancing.
-     - insertion script ``flow/insertion.tcl`` after the clock tree
+     - insertion script ``flow/insertion.tcl``: in run 15, ``clk_axi``
+       208.5 ps and ``clk`` 335.1 ps at SS on the extracted final database
    * - R8
      - high
      - ``s_axi_rready`` high with ``rvalid``. With every input registered,
@@ -88,14 +89,21 @@ specification, the models and the RTL were written.
        bank channel.
      - Only the read register and hold buffers stay in the channel. The FIFOs
        sit in the middle band at the channel mouths.
-     - channel keep-out check of ``flow/check_floorplan.tcl``, run 02
+     - channel keep-out check of ``flow/check_floorplan.tcl`` (each channel
+       holds its 513 read register cells alone, run 15). The read registers'
+       long output wires broke the slew limit at 27 pins in run 12, which the
+       ECO stage mends (run 14)
    * - R10
      - medium
      - Banks 0 and 1 sending 1,024 read bits east over one macro row overflow
        its M6 tracks.
      - Bank 0's read data is ORed into bank 1's at bank 1's slice, and bank
        2's into bank 3's.
-     - global-route congestion map of the first routed run
+     - global-route congestion map of run 12 (doc/images/congestion.png):
+       no overflow. The gcell edges over the capacity less its 30%
+       adjustment gather along the middle band's edges beside the macro
+       rows and between x 200 and 240 um, where the read data meets; all of
+       them still have free tracks
    * - R11
      - medium
      - The size estimate left out macro-input hold buffers, scan-shift hold,

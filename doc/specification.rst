@@ -578,7 +578,7 @@ about 1.2 : 1. With ``A_cells`` the standard-cell area:
   before it narrows the rows.
 
 The outline is fixed from the first synthesis by these formulas at RTL
-freeze.
+freeze, which gave 311.31 x 259.74 um at 48 queues (see RTL freeze).
 
 Timing budgets
 --------------
@@ -971,7 +971,7 @@ Floorplan
 Regions
 ~~~~~~~
 
-The outline is 309.1 x 257.6 um (estimate, see Sizes), with the data flowing
+The outline is 311.31 x 259.74 um (fixed at RTL freeze), with the data flowing
 west to east between two macro rows.
 
 .. list-table::
@@ -1238,7 +1238,18 @@ decisions are part of this specification.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. At freeze the first synthesis replaces the size
-estimate, ``NUM_VOQ`` is set, the outline is fixed from the measured cell area
-by the formulas under Sizes, and the outline joins the specification's
-limits.
+The RTL is frozen at commit d25c435, with ``NUM_VOQ`` at 48. No RTL file
+has changed since that commit. The freeze fixes the outline:
+
+=============== ==============================================
+Die             311.31 x 259.74 um, 80,860 um² (1.199 : 1)
+Core            inset 0.216 um west and east, 0.27 um north and south
+Utilization     46% at the floorplan, macros counted
+=============== ==============================================
+
+The die comes from the formulas under Sizes with the cell area of the
+frozen RTL's synthesis after the scan swap. The targets check
+of the flow compares every later layout with it (``FROZEN_DIE`` in the
+Makefile). From now on an RTL change needs a reason from a report, a review
+or a failing test, and revision B is a script on the routed database of
+revision A.
