@@ -141,3 +141,14 @@ fill and decap cells. Each run's record is beside this file.
      - 0
      - 13,159
      - 79,691
+   * - 14
+     - d25c435, ECO stage
+     - 48
+     - final, whole sign-off of run 12
+     - +47.9 (sign-off of run 12: +46.3)
+     - 0
+     - +5.7 (sign-off of run 12: +0.0)
+     - 0
+     - 0
+     - 12,482 (sign-off)
+     - 75,130
