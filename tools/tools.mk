@@ -32,6 +32,17 @@ endef
 # inputs in its own folder, so it runs in the real build folder with its inputs below.
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_WALL_S := 1800
+EQUIV_THREADS := 4
+
+# With 48 queues a six-bit queue number can read past the end of a queue table (SV-276),
+# which the reference leaves as x and synthesis fills in. Under golden_x: free no relation
+# between the registers is found, so the job takes dont_care, and a reference with an open
+# value that this list lacks fails before the proof.
+EQUIV_OPEN_VALUES := \
+  x:Const x:Index x:u_ingress.u_tail_table.cell_read \
+  x:u_store.u_request.chosen_aged x:u_store.u_request.chosen_unrequested \
+  read:aged read:head read:open_cell read:requested read:unrequested
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -51,7 +62,14 @@ export NETLIST_WITHOUT_SCAN_OUT
 define run_equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(SYNTHESIS) ref --top $(DESIGN_TOP) -G NUM_VOQ=$(NUM_VOQ) $(foreach lib,$(LIB_FILES) $(MACRO_LIB_FILES),--lib $(lib)) \
-	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	  --remove-port scan_out --findings $(EQUIV_DIR)/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	test -s $(EQUIV_DIR)/ref.findings
+	{ awk '$$1 == "x" {print "x:" $$2}' $(EQUIV_DIR)/ref.findings; \
+	  grep -o 'this read of [^ ]* can pass the end' $(EQUIV_DIR)/ref.findings | awk '{print "read:" $$4}'; } \
+	  | sort -u > $(EQUIV_DIR)/open_values.txt
+	new=$$(printf '%s\n' $(EQUIV_OPEN_VALUES) | sort | comm -23 $(EQUIV_DIR)/open_values.txt -); \
+	  if [ -n "$$new" ]; then echo "open values of the reference not in EQUIV_OPEN_VALUES:" $$new; exit 1; fi
 	python3 -c "$$NETLIST_WITHOUT_SCAN_OUT" $(1) $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	{ echo "input_paths:"; \
@@ -61,13 +79,14 @@ define run_equivalence
 	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(LIB_FILES) $(MACRO_LIB_FILES)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
 	  echo "control_rule: off"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(THREADS)"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+	cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  tail -5 equiv.log; echo "equivalence: exit $$status"; exit $$status
 endef
