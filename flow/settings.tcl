@@ -70,5 +70,7 @@ set hold_margin       10.0
 # ECO ON THE ROUTED DESIGN
 set eco_slew_margin  10        ;# percent; extraction here read 5% over sign-off's slew
 set eco_cap_margin   10
-set eco_setup_margin 10.0    ;# only where setup misses
-set eco_hold_margin  0.0     ;# only where hold misses
+set eco_setup_margin 10.0
+# Sign-off read the hold of in_data into the skid flops 6 ps below this extraction.
+set eco_hold_margin  10.0
+set eco_rounds       3
