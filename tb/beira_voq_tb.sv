@@ -1308,6 +1308,7 @@ module beira_voq_tb;
     int sizes[$];
     watchdog_edges = 40000;
     age = 32;
+    reuse_as_first_cell();
     program_registers(age, rng.range(1, 4), 16);
     grant_mode = GRANT_FAST;
     last_voq = -1;
@@ -1342,6 +1343,42 @@ module beira_voq_tb;
       report($sformatf("%0d cells closed although every packet run ends on a cell boundary", model.closed_cells));
     end
     if (cells_seen <= NUM_CELLS) report($sformatf("only %0d cells sent, so no cell was reused", cells_seen));
+  endtask
+
+  // A cell freed and taken again at once as the first cell of a queue
+  // gets its second descriptor and link with no other cell ended in
+  // between, and is read before any other cell ends. Cells are allocated
+  // lowest first from two prefetched ones, so from the reset on cell 0 goes
+  // to the first queue, cell 1 to its successor, cells 2 and 3 to the next
+  // two queues and cell 0, once sent, to the fourth. Each packet run ends on
+  // a cell boundary, so nothing is closed.
+  task automatic reuse_as_first_cell();
+    int voq[4];
+    int sent;
+    longint stop;
+    program_registers(CLOSE_AGE_RESET, 1, 16);
+    grant_mode = GRANT_FAST;
+    for (int i = 0; i < 4; i++) voq[i] = (i == 0) ? rng.range(0, num_voq - 1) : (voq[i - 1] + rng.range(1, 9)) % num_voq;
+    sent = cells_seen;
+    add_packet(voq[0], CELL_BYTES, 0);
+    stop = edge_now + 400;
+    while (cells_seen == sent && edge_now < stop) @(posedge clk);
+    if (cells_seen == sent) report("the first cell after the reset did not leave");
+    add_packet(voq[1], 128, 0);
+    add_packet(voq[2], 128, 0);
+    add_packet(voq[3], 128, 0);
+    add_packet(voq[3], 128, 0);
+    sent = cells_seen;
+    stop = edge_now + 400;
+    while (cells_seen == sent && edge_now < stop) @(posedge clk);
+    if (cells_seen == sent) report("the reused cell did not leave");
+
+    // The next cell of the fourth queue is read through the link of the
+    // reused cell.
+    add_packet(voq[3], CELL_BYTES, 0);
+    add_packet(voq[1], 128, 0);
+    add_packet(voq[2], 128, 0);
+    drain("a sent cell reused as a first cell");
   endtask
 
   // R3 AND THE CLOSE AGE
@@ -2015,8 +2052,42 @@ module beira_voq_tb;
     end
     drain("framing");
     check_counters("framing");
+    cut_while_stopped();
     check_free_cells("framing");
     if (model.truncated_ends == 0) report("no truncated packet end was checked");
+  endtask
+
+  // A first beat that cuts a packet while the pipeline is stopped must still
+  // count once. With the scheduler paused, one packet takes every free cell
+  // and its last beat takes the last one. The stall then starts while the
+  // second middle beat of the next packet waits in I1 for the cutting first
+  // beat behind it. Every queue is empty after a drain, so the fill of each
+  // open cell is zero.
+  task automatic cut_while_stopped();
+    logic [31:0] value;
+    int filler;
+    int victim;
+    int cutter;
+    longint stop;
+    grant_mode = GRANT_HOLD;
+    tick(16);
+    reg_read(ADDR_FREE_CELLS, value);
+    filler = rng.range(0, 39);
+    victim = (filler + 1 + rng.range(0, 37)) % 40;
+    cutter = rng.range(0, 39);
+    add_packet(filler, value * CELL_BYTES, 0);
+    add_beat(1, 0, 0, victim, 0);
+    add_beat(0, 0, 0, victim, 0);
+    add_beat(0, 0, 0, victim, 0);
+    add_packet(cutter, rng.range(257, 400), 0);
+    stall_run = 0;
+    stop = edge_now + value * 4 + 400;
+    while (stall_run < 40 && edge_now < stop) @(posedge clk);
+    if (stall_run < 40) report($sformatf("the ingress did not stop after %0d cells were taken", value));
+    check_counters("a packet cut while the pipeline is stopped");
+    grant_mode = GRANT_FAST;
+    drain("a packet cut while the pipeline is stopped");
+    check_counters("after a packet cut while the pipeline is stopped");
   endtask
 
   // GRANTS
