@@ -152,3 +152,25 @@ fill and decap cells. Each run's record is beside this file.
      - 0
      - 12,482 (sign-off)
      - 75,130
+   * - 15
+     - d25c435, f4942d5
+     - 48
+     - whole make signoff from a clean checkout
+     - +47.9 (sign-off +73.0)
+     - 0
+     - +5.7 (sign-off -0.65)
+     - 0
+     - 0
+     - 12,485 (sign-off)
+     - 75,130
+   * - 17
+     - d25c435, ece7ce0
+     - 48
+     - final, sign-off slack and electrical
+     - +47.9 (sign-off +73.0)
+     - 0
+     - +10.3 (sign-off +9.5)
+     - 0
+     - 0
+     - \-
+     - 75,714

@@ -10,37 +10,47 @@ divided by two.
 
 ![Routed layout of revision A](doc/images/layout.png)
 
-The picture is drawn by `make final` from the routed DEF of run 12 (see
-runs/); the congestion map of its global route is doc/images/congestion.png.
+The picture is drawn by `make final` from the routed DEF; the congestion
+map of its global route is doc/images/congestion.png. Both are of run 12,
+whose layout run 15 repeats up to the ECO stage (see runs/).
 
-**Status: not signed off.** The RTL and testbench are complete at full size
-and the block is placed and routed, but no whole sign-off run has been made
-yet, and the items below marked open are misses or unmeasured.
+**Status: not signed off.** The RTL is frozen at d25c435 with the die fixed
+at 311.31 x 259.74 um (80,860 um²), as the specification's RTL freeze
+section states. The last `make signoff`, from a clean checkout at f4942d5
+(run 15), passed 27 checks and failed one: hold at FF missed by 0.65 ps on
+one input path. The ECO stage now repairs hold to a 10 ps margin, and a
+sign-off timing run on that layout (run 17) passed slack and electrical, but
+no whole `make signoff` has been run on it yet. The open items are listed
+below.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 25 ps uncertainty | 889 ps, slack >= 0 | +46.3 ps, func and shift | sign-off slack, run 12 |
-| Hold at FF and SS, 10 ps uncertainty | slack >= 0 | +0.0 ps at FF, +24.4 ps at SS | sign-off slack, run 12 |
-| Slew, capacitance, fanout | Liberty's | 27 slew pins over (open) | sign-off electrical, run 12 |
+| Setup at SS, 5% OCV, 25 ps uncertainty | 889 ps, slack >= 0 | +73.0 ps, func and shift | sign-off slack, runs 15 and 17 |
+| Hold at FF and SS, 10 ps uncertainty | slack >= 0 | -0.65 ps at FF in run 15 (in_data[479] into its skid flop); +9.5 ps in run 17 | sign-off slack, runs 15 and 17 |
+| Slew, capacitance, fanout | Liberty's | no pin over | sign-off electrical, runs 15 and 17 |
 | Ingress rate, sustained | >= 98% | 99.92% | bench `workload`, sign-off bench |
 | Egress rate, sustained | >= 98% | 99.47% | bench `workload`, sign-off bench |
 | Conflict stalls | < 2% of ingress cycles | 0.08% | bench `workload`, sign-off bench |
 | Grant to first beat | <= 8 cycles | 5 | bench `workload` and `grants` |
-| Insertion delay, clk / clk_axi | 350 / 420 ps | 333.4 / 212.2 ps at SS | `flow/insertion.tcl`, run 12 |
-| SLVT share of cells | <= 25% | 2.5% | run 12 |
-| Outline | about 1.2:1 at 46% | 311.3 x 259.7 um, 1.199:1, 46% at the floorplan | run 12 |
-| Static IR drop per rail | <= 2% | 0.99% VDD, 1.02% VSS (own estimate; sign-off `ir` not run) | run 12 |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 | sign-off mutants |
-| Placed cells | about 50,000 | 75,089 (open) | run 12 |
-| Sign-off | SIGNOFF PASS | not run in full | |
+| Insertion delay, clk / clk_axi | 350 / 420 ps | 335.1 / 208.5 ps at SS, extracted | `make insertion`, run 15 |
+| SLVT share of cells | <= 25% | 2.5% | `make targets`, run 15 |
+| Outline | about 1.2:1 at 46% | die 311.31 x 259.74 um, 1.199:1, 46.0% at the floorplan | `make targets` and `check-floorplan`, run 15 |
+| Static IR drop per rail | <= 2% | within 2%, sign-off ir passed (ideal supplies on the M9 pins) | sign-off ir, run 15 |
+| Coverage | 90% lines and branches | passed in run 15; 100% of lines and branches with the current bench | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 | passed in run 15 (26 of 30, 20 of 20); 28 of 30 with the current bench | sign-off mutants |
+| Scan chains | 16, balanced to one flop | 1,236 to 1,237 flops, all shift clean | `make scan-flush`, run 15 |
+| No unknown control output after reset | four-state simulation | none, RTL and final netlist, both divider phases | `make reset-x`, run 15 |
+| Placed cells | about 50,000 | 75,130 (open) | run 15 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in run 15: slack only | `make signoff`, run 15 |
 
 The bench figures are the sign-off bench check's, from a random start. All
-layout figures are at 48 queues, with the flow at df8cd8e and the RTL at
-d25c435; runs/ has the table of every run that decided something. The
-fakeram timing views are typical-only, so every figure that involves a macro
-is an estimate.
+layout figures are at 48 queues with the RTL at d25c435; runs/ has the
+table of every run that decided something and runs/signoff.csv the figures
+of run 15. The fakeram timing views are typical-only, so every figure that
+involves a macro is an estimate. The block is flat, so the sign-off
+command's timing is already flat timing of the whole block.
 
 ## Using the repository
 
@@ -51,11 +61,12 @@ and the synthesis, layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off groups lock, design, bench and mutants; the flow through placement with the floorplan and scan check; the equivalence proof of the placed netlist (a listed miss, see signoff/pending); the early sign-off on the placed DEF |
+| `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants; the flow through placement with the floorplan and scan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF |
 | `make synth`, `floorplan`, `place` | The flow stage by stage; each stage reruns only when the content of its inputs changes |
-| `make cts`, `route`, `final`, `gds` | Clock tree, routing, the final database with its DEF, IR estimate and pictures, and the GDS |
+| `make cts`, `route`, `eco`, `final`, `gds` | Clock tree, routing, the ECO stage on the routed design, the final database with its DEF, IR estimate and pictures, and the GDS |
 | `make model` | The two Murphi protocol models (outside CI) |
-| `signoff run signoff/beira_voq.toml` | The whole sign-off |
+| `make signoff` | Every stage to GDS, the whole sign-off command in both modes (it records runs/signoff.csv), and beside it our own checks: floorplan and scan, insertion, outline and SLVT share, scan shift, four-state reset and the proof of the final netlist |
+| `make scan-flush`, `reset-x`, `insertion`, `targets` | Our own checks one at a time (tb/gate/README.rst) |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt by make.
 
@@ -70,18 +81,23 @@ and the synthesis, layout, simulation and equivalence tools named in
 
 ## Open items
 
-- No whole sign-off run yet: gate-level simulation, coverage, structure,
-  crossings, clocks, routing, macros, power, sign-off's IR, DRC and LVS are
-  unmeasured. The static IR figure is our own estimate.
-- 27 slew pins over the limit where bank read registers drive wires that
-  detour out of the crowded channels (run 12).
-- The equivalence of the routed netlist with the RTL is not proven.
-- 75,089 placed cells against about 50,000 planned. The flops, the inverters
-  of ASAP7's QN-only flops and the hold buffers dominate; 48 queues, the
-  smallest count the specification accepts, is already set.
-- Four mutants survive: the commit tracker's room limit, a close while the
-  queue's beat is in I3, and the descriptor and link memories enabled while
-  idle.
+- Hold at FF: run 15 missed by 0.65 ps. The ECO stage's 10 ps hold margin
+  mends it in run 17 (`signoff run --only slack,electrical`), but a whole
+  `make signoff` on the current flow is still due, and runs/signoff.csv
+  holds run 15's figures until then.
+- The equivalence proof takes the reference's unknown values as don't-care,
+  because at 48 queues five table reads can pass the end of a 48-entry table.
+  What the netlist does at queue numbers 48 to 63 there is not proved (see
+  tools/README.rst). Guarding those reads in the RTL would lift this.
+- 75,130 placed cells against about 50,000 planned (75,714 with the hold
+  buffers of run 17). The flops, the inverters of ASAP7's QN-only flops and
+  the hold buffers dominate; 48 queues, the smallest count the specification
+  accepts, is already set.
+- Two mutants survive: the commit tracker's room limit and a close while the
+  queue's beat is in I3. Neither was seen to change a port in the bench; no
+  proof of that was made.
 - ``in_valid`` passes three gates before its first flop (review row O7).
-- Coverage is not yet in CI, the RTL is not frozen, and revision B is not
-  started.
+- At power-up ``rst_n`` must stay low for 8 cycles of ``clk`` (review row
+  O8): with its 4-cycle minimum from power-up the four-state netlist
+  simulation shows unknown timers.
+- Revision B is not started.
