@@ -174,3 +174,36 @@ fill and decap cells. Each run's record is beside this file.
      - 0
      - \-
      - 75,714
+   * - 18
+     - d25c435, d7df643
+     - 48
+     - whole make signoff from a clean checkout, SIGNOFF PASS
+     - +47.9 (sign-off +73.0)
+     - 0
+     - +10.3 (sign-off +9.5)
+     - 0
+     - 0
+     - 12,518 (sign-off)
+     - 75,714
+   * - 19
+     - d25c435, placement without kept repairs
+     - 48
+     - clock tree (stopped: insertion 352.5 ps)
+     - +30.6
+     - 0
+     - +8.1
+     - \-
+     - \-
+     - \-
+     - 65,632
+   * - 20
+     - d25c435, scan hold margin 10 ps
+     - 48
+     - final, sign-off slack and electrical
+     - +10.1 (sign-off +20.5)
+     - 0
+     - +10.0 (sign-off +4.3)
+     - 0
+     - 0
+     - \-
+     - 72,087

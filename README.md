@@ -11,44 +11,42 @@ divided by two.
 ![Routed layout of revision A](doc/images/layout.png)
 
 The picture is drawn by `make final` from the routed DEF; the congestion
-map of its global route is doc/images/congestion.png. Both are of run 12,
-whose layout run 15 repeats up to the ECO stage (see runs/).
+map of its global route is doc/images/congestion.png. Both are of run 18,
+the signed-off layout (see runs/).
 
-**Status: not signed off.** The RTL is frozen at d25c435 with the die fixed
-at 311.31 x 259.74 um (80,860 um²), as the specification's RTL freeze
-section states. The last `make signoff`, from a clean checkout at f4942d5
-(run 15), passed 27 checks and failed one: hold at FF missed by 0.65 ps on
-one input path. The ECO stage now repairs hold to a 10 ps margin, and a
-sign-off timing run on that layout (run 17) passed slack and electrical, but
-no whole `make signoff` has been run on it yet. The open items are listed
-below.
+**Status: signed off (revision A).** The RTL is frozen at d25c435 with the
+die fixed at 311.31 x 259.74 um (80,860 um²), as the specification's RTL
+freeze section states. `make signoff` from a clean checkout at d7df643
+(run 18) rebuilt every stage to GDS and ended in SIGNOFF PASS: 28 checks
+passed in both modes and six did not apply. Our own checks beside it all
+passed. Revision B is not started. The open items are listed below.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 25 ps uncertainty | 889 ps, slack >= 0 | +73.0 ps, func and shift | sign-off slack, runs 15 and 17 |
-| Hold at FF and SS, 10 ps uncertainty | slack >= 0 | -0.65 ps at FF in run 15 (in_data[479] into its skid flop); +9.5 ps in run 17 | sign-off slack, runs 15 and 17 |
-| Slew, capacitance, fanout | Liberty's | no pin over | sign-off electrical, runs 15 and 17 |
+| Setup at SS, 5% OCV, 25 ps uncertainty | 889 ps, slack >= 0 | +73.0 ps, func and shift | sign-off slack, run 18 |
+| Hold at FF and SS, 10 ps uncertainty | slack >= 0 | +9.5 ps at FF, func and shift | sign-off slack, run 18 |
+| Slew, capacitance, fanout | Liberty's | no pin over | sign-off electrical, run 18 |
 | Ingress rate, sustained | >= 98% | 99.92% | bench `workload`, sign-off bench |
 | Egress rate, sustained | >= 98% | 99.47% | bench `workload`, sign-off bench |
 | Conflict stalls | < 2% of ingress cycles | 0.08% | bench `workload`, sign-off bench |
 | Grant to first beat | <= 8 cycles | 5 | bench `workload` and `grants` |
-| Insertion delay, clk / clk_axi | 350 / 420 ps | 335.1 / 208.5 ps at SS, extracted | `make insertion`, run 15 |
-| SLVT share of cells | <= 25% | 2.5% | `make targets`, run 15 |
-| Outline | about 1.2:1 at 46% | die 311.31 x 259.74 um, 1.199:1, 46.0% at the floorplan | `make targets` and `check-floorplan`, run 15 |
-| Static IR drop per rail | <= 2% | within 2%, sign-off ir passed (ideal supplies on the M9 pins) | sign-off ir, run 15 |
-| Coverage | 90% lines and branches | passed in run 15; 100% of lines and branches with the current bench | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 | passed in run 15 (26 of 30, 20 of 20); 28 of 30 with the current bench | sign-off mutants |
-| Scan chains | 16, balanced to one flop | 1,236 to 1,237 flops, all shift clean | `make scan-flush`, run 15 |
-| No unknown control output after reset | four-state simulation | none, RTL and final netlist, both divider phases | `make reset-x`, run 15 |
-| Placed cells | about 50,000 | 75,130 (open) | run 15 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in run 15: slack only | `make signoff`, run 15 |
+| Insertion delay, clk / clk_axi | 350 / 420 ps | 335.1 / 208.5 ps at SS, extracted | `make insertion`, run 18 |
+| SLVT share of cells | <= 25% | 2.5% of 75,714 cells | `make targets`, run 18 |
+| Outline | about 1.2:1 at 46% | die 311.31 x 259.74 um, 1.199:1, 46.0% at the floorplan | `make targets` and `check-floorplan`, run 18 |
+| Static IR drop per rail | <= 2% | 0.97% (6.8 mV), ideal supplies on the M9 pins | sign-off ir, run 18 |
+| Coverage | 90% lines and branches | 100% of lines and branches | sign-off coverage, run 18 |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | sign-off mutants, run 18 |
+| Scan chains | 16, balanced to one flop | 1,236 to 1,237 flops, all shift clean | `make scan-flush`, run 18 |
+| No unknown control output after reset | four-state simulation | none, RTL and final netlist, both divider phases | `make reset-x`, run 18 |
+| Placed cells | about 50,000 | 75,714 (open) | run 18 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `make signoff`, run 18 |
 
 The bench figures are the sign-off bench check's, from a random start. All
 layout figures are at 48 queues with the RTL at d25c435; runs/ has the
 table of every run that decided something and runs/signoff.csv the figures
-of run 15. The fakeram timing views are typical-only, so every figure that
+of run 18. The fakeram timing views are typical-only, so every figure that
 involves a macro is an estimate. The block is flat, so the sign-off
 command's timing is already flat timing of the whole block.
 
@@ -81,18 +79,19 @@ and the synthesis, layout, simulation and equivalence tools named in
 
 ## Open items
 
-- Hold at FF: run 15 missed by 0.65 ps. The ECO stage's 10 ps hold margin
-  mends it in run 17 (`signoff run --only slack,electrical`), but a whole
-  `make signoff` on the current flow is still due, and runs/signoff.csv
-  holds run 15's figures until then.
 - The equivalence proof takes the reference's unknown values as don't-care,
   because at 48 queues five table reads can pass the end of a 48-entry table.
   What the netlist does at queue numbers 48 to 63 there is not proved (see
   tools/README.rst). Guarding those reads in the RTL would lift this.
-- 75,130 placed cells against about 50,000 planned (75,714 with the hold
-  buffers of run 17). The flops, the inverters of ASAP7's QN-only flops and
-  the hold buffers dominate; 48 queues, the smallest count the specification
-  accepts, is already set.
+- 75,714 placed cells against about 50,000 planned. Synthesis gives 53,221,
+  of which 19,783 are flops and 9,144 the inverters of ASAP7's QN-only flops.
+  Layout adds 10,891 hold cells (7,252 of them on scan links), 9,702 repair
+  buffers and inverters, 1,440 clock tree cells and 382 port buffers (runs/,
+  record of runs 18 to 20). Two ways
+  to fewer cells were tried and not taken (runs 19 and 20): one changed the
+  clock tree and broke the insertion limit, the other cut 3,600 cells but
+  left 20 ps of setup and 4 ps of hold at sign-off. 48 queues, the smallest
+  count the specification accepts, is already set.
 - Two mutants survive: the commit tracker's room limit and a close while the
   queue's beat is in I3. Neither was seen to change a port in the bench; no
   proof of that was made.
