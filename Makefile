@@ -205,6 +205,46 @@ $(FINAL_DIR)/6_final.gds: $(FINAL_DIR)/6_final.odb flow/gds.py
 
 gds: $(FINAL_DIR)/6_final.gds
 
+# HAND-OFF VIEWS
+# Abstract, netlist, GDS, constraints, and a timing model and SPEF for each corner,
+# from the final database. Each corner is written in a session of its own with only
+# its libraries loaded, because with both loaded the fast model took the slow
+# minimum period. The models are timed on a copy of the constraints without
+# set_driving_cell, so that no driver on the clock port is counted into their arcs.
+VIEWS_DIR := build/views
+VIEWS_SCRIPTS := flow/common.tcl flow/settings.tcl flow/views.tcl
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .gds .sdc _ss.lib _ff.lib _ss.spef _ff.spef)
+VIEW_SESSION := SDC_FILE=$(VIEWS_DIR)/run/model.sdc VIEW_DRIVERS=$(VIEWS_DIR)/run/drivers.sdc FINAL_ODB=$(FINAL_DIR)/6_final.odb STAGE_DIR=$(VIEWS_DIR)
+
+$(VIEWS_DIR)/inputs.sha: FORCE | $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.gds
+	$(call stamp,$(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.v $(FINAL_DIR)/6_final.gds $(SDC_FILE) $(VIEWS_SCRIPTS) tools/tools.mk,$(LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(TECH_LEF))
+
+$(VIEWS_DIR)/run/model.sdc: $(VIEWS_DIR)/inputs.sha
+	@mkdir -p $(@D)
+	grep '^set_driving_cell' $(SDC_FILE) > $(VIEWS_DIR)/run/drivers.sdc || true
+	sed '/^set_driving_cell/d' $(SDC_FILE) > $@
+	! grep -n set_driving_cell $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib: $(VIEWS_DIR)/run/model.sdc
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/run/views_ss.log,$(VIEW_SESSION) VIEW_CORNER=ss)
+	@grep "^view " $(VIEWS_DIR)/run/views_ss.log
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib: $(VIEWS_DIR)/run/model.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/run/views_ff.log,$(VIEW_SESSION) VIEW_CORNER=ff \
+	  LIB_FILES="$(FAST_LIB_FILES)" VIEW_SLOW_LIB=$(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib)
+	@grep "^view " $(VIEWS_DIR)/run/views_ff.log
+
+$(VIEWS_DIR)/$(DESIGN_TOP).v: $(VIEWS_DIR)/inputs.sha
+	cp $(FINAL_DIR)/6_final.v $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(VIEWS_DIR)/inputs.sha
+	cp $(FINAL_DIR)/6_final.gds $@
+
+.PHONY: views
+views: $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).gds
+	@for file in $(VIEW_FILES); do test -s $$file || { echo "missing or empty: $$file"; exit 1; }; done
+	@ls -l $(VIEW_FILES)
+
 # FLOORPLAN AND SCAN CHECK
 # The script judges the floorplan and placed DEFs, and the flow's settings, against
 # the floorplan and scan targets. It runs in the open timer's own session.

@@ -1184,6 +1184,58 @@ Power grid
 - The SLVT share is at most 25% of cells. Synthesis maps to RVT, clock
   buffers are LVT, and repair may use SLVT within that share.
 
+Hand-off views
+--------------
+
+``make views`` writes the views that a top needs to place and time the block
+into ``build/views``, from the final database. It is not part of
+``make signoff`` or CI. Each corner's timing model and SPEF come from a layout
+session of their own with only that corner's libraries loaded, because a
+session with both corners gave the fast model the slow minimum period. The
+models are timed on a copy of the constraints without ``set_driving_cell``,
+so that no driver on ``clk`` is counted into their arcs.
+
+===================== ====== ==================================================
+File                  Corner Written from
+===================== ====== ==================================================
+``beira_voq.lef``     all    ``write_abstract_lef -bloat_occupied_layers``: the
+                             pins on M4, M5 and M9, and every layer in use
+                             obstructed over the whole die
+``beira_voq.v``       all    the final netlist, without taps and fillers
+``beira_voq.gds``     all    a copy of the GDS of ``make gds``
+``beira_voq.sdc``     SS     ``write_sdc`` in the SS session, described below
+``beira_voq_ss.lib``  SS     ``write_timing_model`` on the SS SPEF
+``beira_voq_ff.lib``  FF     ``write_timing_model`` on the FF SPEF
+``beira_voq_ss.spef`` SS     ``extract_parasitics`` with the platform's rules
+``beira_voq_ff.spef`` FF     ``extract_parasitics`` with the platform's rules
+===================== ====== ==================================================
+
+The SDC is the one written by the tool, not a copy of
+``constraints/beira_voq.sdc``. It holds the functional mode with propagated
+clocks and the port drivers, and each budget on ``clk`` names the register
+that ``at_mean_arrival`` chose at SS, so it needs none of the sign-off
+command's SDC procedures.
+
+- The make target fails when a view is missing or empty, and when the FF
+  model's clock-to-output, minimum period or clock insertion is not below the
+  SS model's.
+- The kit's extraction rules have one RC model, so the two SPEF files hold
+  the same nets and differ only in a few resistances at pins.
+- The checks and clock-to-output arcs of the models include the block's clock
+  tree, which they also give as a clock tree path on ``clk``. A top must be
+  timed with propagated clocks. With an ideal clock, OpenSTA read the input
+  hold and the clock-to-output at the block's pins about one insertion delay
+  (318 ps at SS) smaller.
+- The models are for the functional mode. ``scan_en`` and ``scan_mode`` are
+  held at 0 and have no arcs, nor do the ports that the logic does not use.
+- ``s_axi_aclk`` leaves the block as a clock and has no arc in the models, so
+  its delay from ``clk`` must come from flat timing with the netlist and SPEF.
+- The abstract has no antenna data.
+- Timed in OpenSTA with the handed-off netlist, FF SPEF and SDC, hold at FF
+  read +1.3 ps, where the final stage's own timing read +5.7 ps and the
+  sign-off command +9.5 ps. The cause of the difference was not found, so a
+  top that times the block flat should allow for it.
+
 Revision B
 ----------
 

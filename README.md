@@ -64,6 +64,7 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make cts`, `route`, `eco`, `final`, `gds` | Clock tree, routing, the ECO stage on the routed design, the final database with its DEF, IR estimate and pictures, and the GDS |
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make signoff` | Every stage to GDS, the whole sign-off command in both modes (it records runs/signoff.csv), and beside it our own checks: floorplan and scan, insertion, outline and SLVT share, scan shift, four-state reset and the proof of the final netlist |
+| `make views` | The hand-off views in build/views: abstract LEF, netlist, GDS, SDC, and a timing model and SPEF for SS and FF, each corner in a session of its own (specification, Hand-off views) |
 | `make scan-flush`, `reset-x`, `insertion`, `targets` | Our own checks one at a time (tb/gate/README.rst) |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt by make.
