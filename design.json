@@ -62,7 +62,9 @@
       "tb/beira_voq_axi_master.sv",
       "tb/beira_voq_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=same_queue",

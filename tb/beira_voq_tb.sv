@@ -4,103 +4,38 @@ module beira_voq_tb;
   import beira_voq_tb_pkg::*;
   import beira_voq_ref_pkg::*;
 
-  // CORE PORTS
+  // CORE INPUTS
   logic         clk = 1'b0;
   logic         rst_n;
   logic         rst_n_drive;      // the sequencer's request, applied by the engine
   logic         scan_mode;
   logic         scan_en;
   logic [15:0]  scan_in;
-  wire  [15:0]  scan_out;
   logic         in_valid;
-  wire          in_ready;
   logic [511:0] in_data;
   logic         in_sop;
   logic         in_eop;
   logic [5:0]   in_empty;
   logic [5:0]   in_voq;
-  wire          eg_valid;
-  wire          eg_first;
-  wire          eg_last;
-  wire  [5:0]   eg_voq;
-  wire  [63:0]  eg_desc;
-  wire  [511:0] eg_data;
-  wire          req_valid;
   logic         req_ready;
-  wire  [15:0]  req_data;
   logic         gnt_valid;
   logic [5:0]   gnt_voq;
 
-  // AXI PORTS
-  wire          s_axi_aclk;
+  // AXI INPUTS
   wire          s_axi_aresetn;
   wire          s_axi_awvalid;
-  wire          s_axi_awready;
   wire  [11:0]  s_axi_awaddr;
   wire  [2:0]   s_axi_awprot;
   wire          s_axi_wvalid;
-  wire          s_axi_wready;
   wire  [31:0]  s_axi_wdata;
   wire  [3:0]   s_axi_wstrb;
-  wire          s_axi_bvalid;
   wire          s_axi_bready;
-  wire  [1:0]   s_axi_bresp;
   wire          s_axi_arvalid;
-  wire          s_axi_arready;
   wire  [11:0]  s_axi_araddr;
   wire  [2:0]   s_axi_arprot;
-  wire          s_axi_rvalid;
   wire          s_axi_rready;
-  wire  [31:0]  s_axi_rdata;
-  wire  [1:0]   s_axi_rresp;
 
-  beira_voq dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_mode     (scan_mode),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out),
-    .in_valid      (in_valid),
-    .in_ready      (in_ready),
-    .in_data       (in_data),
-    .in_sop        (in_sop),
-    .in_eop        (in_eop),
-    .in_empty      (in_empty),
-    .in_voq        (in_voq),
-    .eg_valid      (eg_valid),
-    .eg_first      (eg_first),
-    .eg_last       (eg_last),
-    .eg_voq        (eg_voq),
-    .eg_desc       (eg_desc),
-    .eg_data       (eg_data),
-    .req_valid     (req_valid),
-    .req_ready     (req_ready),
-    .req_data      (req_data),
-    .gnt_valid     (gnt_valid),
-    .gnt_voq       (gnt_voq),
-    .s_axi_aclk    (s_axi_aclk),
-    .s_axi_aresetn (s_axi_aresetn),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_awprot  (s_axi_awprot),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_arprot  (s_axi_arprot),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp)
-  );
+  `include "beira_voq_dut.svh"
 
   beira_voq_axi_master axi (
     .s_axi_aclk    (s_axi_aclk),

@@ -2,100 +2,35 @@
 
 module beira_voq_reset_x_tb;
 
-  // PORTS
+  // INPUTS
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         scan_mode = 1'b0;
   logic         scan_en = 1'b0;
   logic [15:0]  scan_in = '0;
-  wire  [15:0]  scan_out;
   logic         in_valid = 1'b0;
-  wire          in_ready;
   logic [511:0] in_data = '0;
   logic         in_sop = 1'b0;
   logic         in_eop = 1'b0;
   logic [5:0]   in_empty = '0;
   logic [5:0]   in_voq = '0;
-  wire          eg_valid;
-  wire          eg_first;
-  wire          eg_last;
-  wire  [5:0]   eg_voq;
-  wire  [63:0]  eg_desc;
-  wire  [511:0] eg_data;
-  wire          req_valid;
   logic         req_ready = 1'b1;
-  wire  [15:0]  req_data;
   logic         gnt_valid = 1'b0;
   logic [5:0]   gnt_voq = '0;
-  wire          s_axi_aclk;
   logic         s_axi_aresetn = 1'b0;
   logic         s_axi_awvalid = 1'b0;
-  wire          s_axi_awready;
   logic [11:0]  s_axi_awaddr = '0;
   logic [2:0]   s_axi_awprot = '0;
   logic         s_axi_wvalid = 1'b0;
-  wire          s_axi_wready;
   logic [31:0]  s_axi_wdata = '0;
   logic [3:0]   s_axi_wstrb = '0;
-  wire          s_axi_bvalid;
   logic         s_axi_bready = 1'b0;
-  wire  [1:0]   s_axi_bresp;
   logic         s_axi_arvalid = 1'b0;
-  wire          s_axi_arready;
   logic [11:0]  s_axi_araddr = '0;
   logic [2:0]   s_axi_arprot = '0;
-  wire          s_axi_rvalid;
   logic         s_axi_rready = 1'b0;
-  wire  [31:0]  s_axi_rdata;
-  wire  [1:0]   s_axi_rresp;
 
-  beira_voq dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_mode     (scan_mode),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out),
-    .in_valid      (in_valid),
-    .in_ready      (in_ready),
-    .in_data       (in_data),
-    .in_sop        (in_sop),
-    .in_eop        (in_eop),
-    .in_empty      (in_empty),
-    .in_voq        (in_voq),
-    .eg_valid      (eg_valid),
-    .eg_first      (eg_first),
-    .eg_last       (eg_last),
-    .eg_voq        (eg_voq),
-    .eg_desc       (eg_desc),
-    .eg_data       (eg_data),
-    .req_valid     (req_valid),
-    .req_ready     (req_ready),
-    .req_data      (req_data),
-    .gnt_valid     (gnt_valid),
-    .gnt_voq       (gnt_voq),
-    .s_axi_aclk    (s_axi_aclk),
-    .s_axi_aresetn (s_axi_aresetn),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_awprot  (s_axi_awprot),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_arprot  (s_axi_arprot),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp)
-  );
+  `include "beira_voq_dut.svh"
 
   // SETTINGS
   // The reset lengths count rising edges of each domain's clock that sample the

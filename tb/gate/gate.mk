@@ -39,7 +39,7 @@ scan-chains: scripts/scan_chains.py $(CELL_MODELS) $(MACRO_MODELS)
 scan-flush: scan-chains $(FLAVOR_MODELS) tb/gate/beira_voq_scan_tb.sv
 	@printf '%s\n' $(CELL_MODELS) $(FLAVOR_MODELS) $(MACRO_MODELS) $(GATE_NETLIST) tb/gate/beira_voq_scan_tb.sv \
 	  > $(SCAN_DIR)/files.f
-	$(call run_sim,$(SCAN_DIR)/shift.log,beira_voq_scan_tb,$(SCAN_DIR)/files.f,$(SIM_GATE_OPTIONS) $(call sim_include,$(SCAN_DIR)))
+	$(call run_sim,$(SCAN_DIR)/shift.log,beira_voq_scan_tb,$(SCAN_DIR)/files.f,$(SIM_GATE_OPTIONS) $(call sim_include,$(SCAN_DIR)) $(call sim_include,tb))
 	@grep -E '^chain|^scan shift' $(SCAN_DIR)/shift.log
 	@grep -q '^scan shift PASS' $(SCAN_DIR)/shift.log
 
@@ -61,7 +61,7 @@ RTL_CELL_MODELS    := sim/models/ICGx1_ASAP7_75t_R.sv $(addprefix $(CELL_MODEL_D
 
 # $(1) run name, $(2) file list, $(3) start of the divider, $(4) its phase
 define reset_x_run
-	$(call run_sim,$(RESET_X_DIR)/$(1).log,beira_voq_reset_x_tb,$(2),$(3) $(RESET_X_PLUSARGS) +expect_phase=$(4))
+	$(call run_sim,$(RESET_X_DIR)/$(1).log,beira_voq_reset_x_tb,$(2),$(3) $(call sim_include,tb) $(RESET_X_PLUSARGS) +expect_phase=$(4))
 	@grep '^reset X' $(RESET_X_DIR)/$(1).log
 	@grep -q '^reset X PASS' $(RESET_X_DIR)/$(1).log
 endef

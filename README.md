@@ -93,9 +93,12 @@ and the synthesis, layout, simulation and equivalence tools named in
   clock tree and broke the insertion limit, the other cut 3,600 cells but
   left 20 ps of setup and 4 ps of hold at sign-off. 48 queues, the smallest
   count the specification accepts, is already set.
-- Two mutants survive: the commit tracker's room limit and a close while the
-  queue's beat is in I3. Neither was seen to change a port in the bench; no
-  proof of that was made.
+- Two mutants survive, and no run catches them (tb/README.rst, Surviving
+  mutants). The commit tracker's room limit is never reached after reset, by
+  a written argument and a k-induction proof on a part of the store that was
+  run outside the repository. The close timer's I3 term changes only which
+  of a close and a first beat wins a race that the specification leaves
+  open.
 - ``in_valid`` passes three gates before its first flop (review row O7).
 - At power-up ``rst_n`` must stay low for 8 cycles of ``clk`` (review row
   O8): with its 4-cycle minimum from power-up the four-state netlist
