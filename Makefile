@@ -307,7 +307,7 @@ $(FINAL_DIR)/insertion.ok: $(FINAL_DIR)/6_final.odb flow/insertion.tcl flow/comm
 
 insertion: $(FINAL_DIR)/insertion.ok
 
-targets: $(FINAL_DIR)/6_final.odb flow/targets.tcl
+targets: $(FINAL_DIR)/6_final.odb flow/targets.tcl flow/check_common.tcl
 	env $(LAYOUT_VIEWS) DEF_FILE=$(FINAL_DIR)/6_final.def FROZEN_DIE="$(FROZEN_DIE)" \
 	  $(OPENROAD) -no_splash -exit flow/targets.tcl > $(FINAL_DIR)/targets.log 2>&1 \
 	  || { grep -E "^(ok|FAIL|note)|targets|Error" $(FINAL_DIR)/targets.log; exit 1; }

@@ -1,31 +1,9 @@
-set flow_dir [file dirname [info script]]
-source $flow_dir/settings.tcl
+source [file join [file dirname [info script]] check_common.tcl]
 
 set stage $env(CHECK_STAGE)
 if {$stage ni {floorplan place}} {
   puts "check: unknown stage $stage"
   exit 1
-}
-
-read_lef $env(TECH_LEF)
-foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
-  read_lef $lef
-}
-read_def $env(DEF_FILE)
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set faults 0
-set checked 0
-
-proc fault {text} {
-  puts "FAIL $text"
-  incr ::faults
-}
-
-proc pass {text} {
-  puts "ok   $text"
-  incr ::checked
 }
 
 proc um {value} {
@@ -481,5 +459,4 @@ if {$stage eq "place"} {
 }
 
 # VERDICT
-puts "check_floorplan $stage: $checked passed, $faults failed"
-exit [expr {$faults ? 1 : 0}]
+verdict "check_floorplan $stage"

@@ -1,26 +1,4 @@
-set flow_dir [file dirname [info script]]
-source $flow_dir/settings.tcl
-
-read_lef $env(TECH_LEF)
-foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
-  read_lef $lef
-}
-read_def $env(DEF_FILE)
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set faults 0
-set checked 0
-
-proc fault {text} {
-  puts "FAIL $text"
-  incr ::faults
-}
-
-proc pass {text} {
-  puts "ok   $text"
-  incr ::checked
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 # TARGETS
 # The specification's figures that the sign-off command does not measure
@@ -88,5 +66,4 @@ if {$placed == 0} {
 }
 
 # VERDICT
-puts "targets: $checked passed, $faults failed"
-exit [expr {$faults ? 1 : 0}]
+verdict targets
