@@ -16,9 +16,9 @@ FINAL_DIR   := $(BUILD)/final
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eco check-floorplan picture congestion equivalence ci-flow clean-flow ci FORCE
+.PHONY: all synth floorplan place cts route eco final gds check-floorplan picture congestion equivalence ci-flow clean-flow ci FORCE
 
-all: place
+all: gds final views
 
 include tools/tools.mk
 include tools/sim.mk

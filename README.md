@@ -59,6 +59,7 @@ and the synthesis, layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
+| `make` | Every stage to GDS, the final database with its pictures, and the hand-off views |
 | `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants; the flow through placement with the floorplan and scan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF |
 | `make synth`, `floorplan`, `place` | The flow stage by stage; each stage reruns only when the content of its inputs changes |
 | `make cts`, `route`, `eco`, `final`, `gds` | Clock tree, routing, the ECO stage on the routed design, the final database with its DEF, IR estimate and pictures, and the GDS |
