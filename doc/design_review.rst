@@ -73,7 +73,7 @@ specification, the models and the RTL were written.
        460 to 550 ps of insertion against 420.
      - The divider sits by the ``clk`` pin and is clocked from the trunk's
        root, outside the balancing.
-     - insertion script ``flow/insertion.tcl``: in run 15, ``clk_axi``
+     - insertion script ``flow/insertion.tcl``: in runs 15 and 18, ``clk_axi``
        208.5 ps and ``clk`` 335.1 ps at SS on the extracted final database
    * - R8
      - high
@@ -90,7 +90,7 @@ specification, the models and the RTL were written.
      - Only the read register and hold buffers stay in the channel. The FIFOs
        sit in the middle band at the channel mouths.
      - channel keep-out check of ``flow/check_floorplan.tcl`` (each channel
-       holds its 513 read register cells alone, run 15). The read registers'
+       holds its 513 read register cells alone, runs 15 and 18). The read registers'
        long output wires broke the slew limit at 27 pins in run 12, which the
        ECO stage mends (run 14)
    * - R10
@@ -99,7 +99,8 @@ specification, the models and the RTL were written.
        its M6 tracks.
      - Bank 0's read data is ORed into bank 1's at bank 1's slice, and bank
        2's into bank 3's.
-     - global-route congestion map of run 12 (doc/images/congestion.png):
+     - global-route congestion map of runs 12 and 18, which are the same
+       (doc/images/congestion.png):
        no overflow. The gcell edges over the capacity less its 30%
        adjustment gather along the middle band's edges beside the macro
        rows and between x 200 and 240 um, where the read data meets; all of
