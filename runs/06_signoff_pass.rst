@@ -90,6 +90,14 @@ moved the close-timer paths, and the ECO stage left setup at its 10 ps margin
 in the flow's extraction. A 5% cut in cells was not worth that margin, so
 the change was not taken.
 
+Later bench change
+------------------
+
+After run 18 the three benches took their DUT instance from one include file.
+``signoff run --only bench,gatesim`` at 7583dc3, on run 18's synthesized and
+final netlists, passed both (15 of 15 and 24 of 24), and CI at 149dd84
+passed bench, coverage and mutants.
+
 Not run
 -------
 
