@@ -106,3 +106,10 @@ min = 98.0
 [[goal]]
 figure = "bench_grant_latency_max_cycles"
 max = 8
+
+# OUTLINE
+# Fixed at RTL freeze: 311.31 x 259.74 um.
+[[goal]]
+figure = "die_area_um2"
+min = 80850.0
+max = 80870.0
