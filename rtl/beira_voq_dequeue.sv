@@ -50,7 +50,7 @@ module beira_voq_dequeue
   // GRANT CHECK
   logic accept;
 
-  assign accept = gnt_valid_q && 32'(gnt_voq_q) < NUM_VOQ && requested[gnt_voq_q];
+  assign accept = gnt_valid_q && (32'(gnt_voq_q) < NUM_VOQ ? requested[gnt_voq_q] : 1'b0);
   assign grant_valid = accept;
   assign grant_voq = gnt_voq_q;
 
@@ -106,7 +106,7 @@ module beira_voq_dequeue
 
   always_ff @(posedge clk) begin
     if (start) begin
-      read_cell <= head[start_voq];
+      read_cell <= 32'(start_voq) < NUM_VOQ ? head[start_voq] : '0;
       read_voq <= start_voq;
     end
   end

@@ -84,6 +84,7 @@ module beira_voq_ingress_tail_table
     end
   end
 
-  assign cell_read = open_cell[cell_read_voq];
+  // A queue number past the last queue reads zero, never an unknown.
+  assign cell_read = 32'(cell_read_voq) < NUM_VOQ ? open_cell[cell_read_voq] : '0;
 
 endmodule

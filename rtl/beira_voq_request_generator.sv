@@ -124,8 +124,8 @@ module beira_voq_request_generator
   logic                   candidate_valid;
   logic [REQ_BITS-1:0]    candidate;
 
-  assign chosen_unrequested = unrequested[chosen];
-  assign chosen_aged = aged[chosen];
+  assign chosen_unrequested = 32'(chosen) < NUM_VOQ ? unrequested[chosen] : '0;
+  assign chosen_aged = 32'(chosen) < NUM_VOQ ? aged[chosen] : 1'b0;
   assign window_free = WINDOW_BITS'(CREDIT_WINDOW) - window_used;
   assign over_threshold = chosen_unrequested >= CELL_BITS'(threshold);
   assign create = chosen_valid && !candidate_valid && chosen_unrequested != '0 &&
