@@ -34,14 +34,11 @@ EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_WALL_S := 1800
 EQUIV_THREADS := 4
 
-# With 48 queues a six-bit queue number can read past the end of a queue table (SV-276),
-# which the reference leaves as x and synthesis fills in. Under golden_x: free no relation
-# between the registers is found, so the job takes dont_care, and a reference with an open
-# value that this list lacks fails before the proof.
-EQUIV_OPEN_VALUES := \
-  x:Const x:Index x:u_ingress.u_tail_table.cell_read \
-  x:u_store.u_request.chosen_aged x:u_store.u_request.chosen_unrequested \
-  read:aged read:head read:open_cell read:requested read:unrequested
+# The reference writes x for the unused arm of an indexed read and for a case with no
+# match (findings "x Const" and "x Index"). Under golden_x: free the netlist must agree
+# for every value of such an x, so a proof shows that none reaches a register or output.
+# Any other open value, such as a table read that can pass its end, fails before the proof.
+EQUIV_OPEN_VALUES := x:Const x:Index
 
 comma := ,
 empty :=
@@ -79,7 +76,7 @@ define run_equivalence
 	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(LIB_FILES) $(MACRO_LIB_FILES)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
