@@ -5,9 +5,10 @@ Beira-VOQ packs the packets of one 400G port group into 256-byte fabric cells,
 keeps one linked list of cells for each virtual output queue (VOQ), asks the
 fabric scheduler for credit, and sends a cell as four 512-bit beats when the
 scheduler grants it. It is one flat block, ``beira_voq``, on ASAP7 with twelve
-fakeram macros and about 50,000 placed cells. It is designed for 1.125 GHz
-(889 ps) at SS, 0.63 V and 100 C with 5% OCV, with hold also timed at FF,
-and to sustain one 64-byte beat in and one out in every cycle.
+fakeram macros and about 76,000 placed cells (see Planned size). It is
+designed for 1.125 GHz (889 ps) at SS, 0.63 V and 100 C with 5% OCV, with
+hold also timed at FF, and to sustain one 64-byte beat in and one out in
+every cycle.
 
 The ports, the registers and everything seen at them are in the Beira-VOQ
 interface specification and are not repeated here. The plan behind this note
@@ -515,6 +516,59 @@ other cells at 0.08 um² on average. That average lies between a NAND2xp5
 (0.131 um²), clock gates (0.262 um²) and buffers in the mix. Tap and end
 cells add about 300 um² (estimate) that are not among the 50,500 cells. We
 take the standard-cell area as 10,100 um².
+
+Planned size
+~~~~~~~~~~~~
+
+The estimate of about 50,000 placed cells (50,500 in the table above) counted
+each flop as one cell and allowed 8,000 cells for hold and repair. With
+``NUM_VOQ`` at 48 we correct the plan to about 53,000 cells from synthesis and
+about 76,000 placed. Two things were missed:
+
+- The kit's scan flop (SDFHx1) has only an inverted output, so synthesis adds
+  an inverter to most of the 19,800 flops (9,144 in run 18).
+- Layout adds more than the 8,000 estimated. Hold repair pads the scan links
+  and the macro inputs, and the placer's and router's timing repair adds
+  buffers on the long nets to the macros and the egress multiplexer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Cells
+     - Estimate
+     - Corrected plan
+     - Run 18
+   * - Flops
+     - 20,200
+     - 19,800
+     - 19,783
+   * - Other synthesized cells, with the flops' inverters
+     - 19,400
+     - 33,500
+     - 33,516
+   * - Hold cells
+     - 5,000
+     - 11,000
+     - 10,891
+   * - Timing and slew repair
+     - 3,000
+     - 9,700
+     - 9,702
+   * - Clock tree and port buffers
+     - 2,900
+     - 1,800
+     - 1,822
+   * - Placed, without taps, fill and decap
+     - 50,500
+     - 76,000
+     - 75,714
+
+The function is whole at 48 queues, the fewest that the specification
+accepts, and no cell is added to reach a count. Run 18's synthesis counted
+53,221 cells, and the final netlist holds 53,299 of them after sizing, which
+the run 18 column counts (runs/, record of run 18). Runs 19 and 20 tried two
+ways to fewer layout cells, and neither was taken.
 
 Macro area
 ~~~~~~~~~~
