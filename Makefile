@@ -367,6 +367,23 @@ ci:
 	@( signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 6 \
 	     > $(CI_DIR)/signoff_sources.log 2>&1; echo $$? > $(CI_DIR)/signoff_sources.rc ) &
 	@$(MAKE) --no-print-directory check-floorplan > $(CI_DIR)/flow.log 2>&1; echo $$? > $(CI_DIR)/flow.rc
+# FLOW AGAINST SIGN-OFF
+# Setup at SS and hold at FF of every endpoint, on the flow's own extraction of the
+# final database and in the sign-off command's tables, in both modes. The sign-off
+# tables must be of the same final DEF, so this follows a make signoff.
+SPREAD_DIR := $(BUILD)/spread
+SIGNOFF_TIMING ?= build/signoff/$(DESIGN_TOP)/timing
+SPREAD_SESSION := $(TWO_CORNERS) SPREAD_ODB=$(FINAL_DIR)/6_final.odb STAGE_DIR=$(SPREAD_DIR)
+
+.PHONY: spread
+spread: $(FINAL_DIR)/6_final.odb flow/spread.tcl flow/common.tcl flow/settings.tcl scripts/timing_spread.py
+	@mkdir -p $(SPREAD_DIR)
+	$(call run_layout,flow/spread.tcl,$(SPREAD_DIR)/spread_func.log,$(SPREAD_SESSION) BEIRA_MODE=func)
+	$(call run_layout,flow/spread.tcl,$(SPREAD_DIR)/spread_shift.log,$(SPREAD_SESSION) BEIRA_MODE=shift)
+	$(PYTHON_EXE) scripts/timing_spread.py --flow-dir $(SPREAD_DIR) --signoff-dir $(SIGNOFF_TIMING) \
+	  --modes func shift --out $(SPREAD_DIR) > $(SPREAD_DIR)/spread.rpt
+	@cat $(SPREAD_DIR)/spread.rpt
+
 	@if [ "$$(cat $(CI_DIR)/flow.rc)" = 0 ]; then \
 	   $(MAKE) --no-print-directory equivalence > $(CI_DIR)/equivalence.log 2>&1; echo $$? > $(CI_DIR)/equivalence.rc; \
 	   signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def --out build/signoff/early -j 4 \

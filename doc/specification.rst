@@ -1019,6 +1019,75 @@ assumed. The cost of the skew is 50 ps on the paths into the macros, which the
 first row of the bank read path already includes, and it gives 50 ps to the
 read paths.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+The last timing repair of the flow runs in the ECO stage, on the flow's own
+extraction of the routed wires, and the sign-off times the same layout on an
+extraction of its own. The ECO margins must cover the endpoints where the flow
+reads more slack than the sign-off does, and nothing more. We measured that
+difference endpoint by endpoint on the signed-off run 18, for setup at SS and
+hold at FF in the functional mode (the shift mode gave the same hold figures).
+Positive values are optimism of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 12 12 11 11
+
+   * - Flow minus sign-off slack, ps
+     - Endpoints
+     - Median
+     - 99th percentile
+     - Largest
+     - Optimistic
+   * - Setup, within 50 ps of the worst
+     - 238
+     - -11.9
+     - -6.5
+     - -5.4
+     - 0
+   * - Setup, every endpoint
+     - 43,130
+     - -4.3
+     - +0.8
+     - +29.5
+     - 686
+   * - Hold, within 50 ps of the worst
+     - 28,631
+     - +0.5
+     - +8.0
+     - +12.1
+     - 25,728
+   * - Hold, every endpoint
+     - 43,128
+     - +0.6
+     - +8.8
+     - +14.1
+     - 36,437
+
+An ECO margin is the 99th percentile of the optimism on the endpoints within
+50 ps of the worst, and never less than zero. The sign-off passes at zero
+slack, and the clock uncertainty (25 ps for setup, 10 ps for hold) is already
+in both analyses, so nothing is added for the check itself.
+
+- Setup: 0 ps. Near the worst the flow is pessimistic by 5.4 to 59.4 ps. The
+  686 optimistic endpoints (up to +29.5 ps, on reads of the descriptor macro)
+  lie in the aligner, the banks, the egress and the ports into the skid
+  buffer, and every one has at least 142 ps of sign-off slack.
+- Hold: 8 ps. The scan links, which were the only endpoints that the flow read
+  below 15 ps, show at most 5.7 ps of optimism, and the input ports 7.8 ps.
+  The 769 endpoints with more than 8 ps (up to 14.1 ps) are 598 macro inputs,
+  whose hold comes from the macro clock lead, and 171 bank FIFO entries that
+  the aligner feeds across the die. The flow read each of them at 21.8 ps or
+  more.
+
+The margins hold while those optimistic groups keep their slack. A layout in
+which the flow reads a macro input below 15 ps of hold, or a macro read path
+within 30 ps of the worst setup, needs the comparison again (``make spread``
+after a sign-off run). The tree and global-route margins cover the step from
+estimated to extracted wires, which this comparison does not measure, and are
+unchanged.
+
 Floorplan
 ---------
 

@@ -70,7 +70,6 @@ set hold_margin       10.0
 # ECO ON THE ROUTED DESIGN
 set eco_slew_margin  10        ;# percent; extraction here read 5% over sign-off's slew
 set eco_cap_margin   10
-set eco_setup_margin 10.0
-# Sign-off read the hold of in_data into the skid flops 6 ps below this extraction.
-set eco_hold_margin  10.0
+set eco_setup_margin 0.0     ;# flow 5.4 ps or more below sign-off within 50 ps of the worst (run 21)
+set eco_hold_margin  8.0     ;# 99th percentile of the flow's hold optimism within 50 ps of the worst (run 21)
 set eco_rounds       3

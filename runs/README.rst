@@ -207,3 +207,14 @@ fill and decap cells. Each run's record is beside this file.
      - 0
      - \-
      - 72,087
+   * - 21
+     - d25c435, run 18's layout
+     - 48
+     - run 18's final database timed again, flow against sign-off by endpoint
+     - +47.9 (sign-off +73.0)
+     - 0
+     - +10.3 (sign-off +9.5)
+     - \-
+     - \-
+     - \-
+     - 75,714
