@@ -180,9 +180,10 @@ $(FINAL_DIR)/ir.ok: $(FINAL_DIR)/6_final.odb flow/ir.tcl flow/common.tcl flow/se
 	grep "^ir " $(FINAL_DIR)/ir.log | tee $@
 
 # Pictures of the layout and of the global router's congestion, small enough for a page
-$(FINAL_DIR)/6_final.png: $(FINAL_DIR)/6_final.odb flow/render.tcl
-	env $(LAYOUT_VIEWS) QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DIR)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.4 IMAGE_SIGNALS=false \
-	  $(OPENROAD) -no_splash -exit flow/render.tcl > $(FINAL_DIR)/render.log 2>&1
+$(FINAL_DIR)/6_final.png: $(FINAL_DIR)/6_final.odb flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py --def $(FINAL_DIR)/6_final.def --cell-lefs $(CELL_LEFS) \
+	  --macro-lefs $(MACRO_LEFS) --out $@ > $(FINAL_DIR)/picture.log 2>&1 || { tail -5 $(FINAL_DIR)/picture.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/picture.log
 
 $(ROUTE_DIR)/congestion.png: $(ROUTE_DIR)/5_1_grt.odb flow/congestion_map.py
 	$(PYTHON_EXE) flow/congestion_map.py --def $(ROUTE_DIR)/5_1_grt.def --report $(ROUTE_DIR)/congestion.rpt \

@@ -8,7 +8,9 @@ granted cell as four 512-bit beats. It is one flat block on ASAP7, built for
 1.125 GHz (889 ps) at the SS corner with an AXI4-Lite port on the core clock
 divided by two.
 
-![Routed layout of revision A](doc/images/layout.png)
+<img src="doc/images/layout.png" width="480" alt="Routed layout of revision A">
+
+*Run 18 as signed off: standard cells in blue (registers dark, buffers and inverters grey), macros in sand, M8 and M9 power straps in teal and rose, and the ports coloured by interface.*
 
 The picture is drawn by `make final` from the routed DEF; the congestion
 map of its global route is doc/images/congestion.png. Both are of run 18,
