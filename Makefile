@@ -23,6 +23,7 @@ all: gds final views
 include tools/tools.mk
 include tools/sim.mk
 -include model/model.mk
+include formal/formal.mk
 
 # SOURCES
 RTL_PACKAGE := rtl/beira_voq_pkg.sv

@@ -150,8 +150,8 @@ its register.
 Case                           Outcome                          Counter
 ============================== ================================ ==============
 First beat with ``in_voq`` at  The whole packet is dropped, up  ERR_BAD_VOQ
-or above ``NUM_VOQ``           to its last beat or the next
-                               first beat
+or above ``NUM_VOQ``, also a   to its last beat or the next
+one-beat packet                first beat
 One-beat packet: ``in_sop``    The beat is dropped              ERR_SHORT
 and ``in_eop`` together, or a
 first beat followed directly
@@ -177,8 +177,8 @@ bit, and starts the queue's next byte at byte 0 of a new cell.
 
 A queue is closed when all of these hold:
 
-- its last taken beat was a last beat, and none of its beats is still inside
-  the block's ingress pipeline,
+- its packet has ended, with a last beat or cut short by another first beat,
+  and none of its beats is still inside the block's ingress pipeline,
 - its open cell holds at least one byte,
 - no beat of it has been taken for at least CLOSE_AGE cycles.
 
@@ -189,10 +189,32 @@ close happens no earlier than CLOSE_AGE cycles after the queue's last taken
 beat and, while the stream stays between packets, no later than
 2 x CLOSE_AGE + 16 cycles after it.
 
-A close and a first beat of the same queue can meet. Whichever enters the
-pipeline first takes effect. If the first beat wins, the close is cancelled
-and the packet continues the open cell. Both outcomes are correct, and the
-testbench must accept both.
+A close and a first beat of the same queue can meet, and the edges at which
+beats are taken decide which one wins. Two edges of the queue are used: L, the
+edge that took its last beat, and P, the edge that ended its packet. P is L
+for a packet that ended with a last beat, and the edge of the cutting first
+beat for a packet that was cut short. The close enters the pipeline at an edge
+C. A first beat of the queue taken before C wins. The close is then cancelled
+and the packet continues the open cell. A first beat taken at C or later follows
+the close and starts at byte 0 of a new cell.
+
+C is never earlier than L + CLOSE_AGE + 5, with a CLOSE_AGE of 0 counted as 1.
+It is also never earlier than two edges after the queue's last beat has left
+the pipeline. That beat leaves at the fourth edge after P at which the
+pipeline is not stopped, or at the third if its packet was cut short. Without
+a stop, C is therefore no earlier than P + 6 after a last beat and P + 5 after
+a cut. A stop that holds the last beat inside the pipeline holds the close as
+well, so a first beat of the queue taken during such a stop always wins.
+
+With CLOSE_AGE at 0 or 1, the pipeline running, ``in_ready`` high at edge
+L + 1 and no other queue due for a close at the same time, C is exact. It is the
+first edge at or after the larger of L + 6 and P + 5 such that the stream was
+between packets after edge C - 2. For a larger CLOSE_AGE the queue ages in
+steps of CLOSE_AGE on a timer whose phase the ports do not show, so under the
+same conditions C lies between L + CLOSE_AGE + 5 and L + 2 x CLOSE_AGE + 4,
+and no earlier than the pipeline bound above. Closes enter one at a time,
+lowest queue first, so the close of another queue that falls due at the same
+time can delay C.
 
 Cells and descriptors
 ---------------------
@@ -335,8 +357,10 @@ in one cycle                        unrequested cell, the grant uses a
                                     requested one.
 A grant sampled at the edge that    The grant counts against that request,
 takes a request for the same queue  so it is not dropped.
-A close and a first beat of one     Whichever enters first takes effect, as
-queue                               in Closes.
+A close and a first beat of one     The first beat wins if it is taken
+queue                               before the edge at which the close
+                                    enters, and the close wins otherwise, as
+                                    in Closes.
 =================================== =========================================
 
 Resets
@@ -356,16 +380,38 @@ pin low, and R0 the first that samples it high again.
 - So no port takes a transfer while the logic behind it is in reset, and the
   first transfer after a reset can happen at R3.
 
-The minimum length of ``rst_n`` is 4 cycles of ``clk`` and of
-``s_axi_aresetn`` 4 cycles of ``s_axi_aclk`` (8 of ``clk``). That covers the
-synchronizer and one clearing edge with a cycle of margin. Each clears its
-domain in one edge, so no pipeline or handshake needs longer.
+Both pins must be low from power-up, before the first rising edge of ``clk``.
+After that each reset may be applied alone or with the other, and either may
+be released first. A reset's length is the number of rising edges of its
+domain's clock that sample the pin low, E0 up to the edge before R0. The
+minimum lengths below hold in every one of these cases, power-up included.
 
-At power-up every flop is unknown, and the core reads CLOSE_AGE, REQ_THRESHOLD
-and REQ_AGE from the AXI register file. Both pins must therefore be low from
-power-up, and ``rst_n`` must then stay low for at least 8 cycles of ``clk``,
-the AXI reset's minimum, so that the registers hold their reset values before
-the core runs. After that each reset may be used alone at its own minimum.
+================= ============================ ==========================
+Pin               Minimum length               Set by
+================= ============================ ==========================
+``rst_n``         6 cycles of ``clk``          the core at power-up
+``s_axi_aresetn`` 4 cycles of ``s_axi_aclk``   the pin held until E3
+                  (8 of ``clk``)
+================= ============================ ==========================
+
+Each pin is held low until its domain has been cleared at E3, which takes four
+edges. From power-up a domain needs at least two, because its port flops run
+again from R2 and must not do so before E3 has cleared the logic behind them.
+
+The core needs more at power-up. Its close and request timers compare against
+CLOSE_AGE and REQ_AGE, which the AXI register file clears at its E3. Counting
+the core's E0 as ``clk`` edge 0, that is edge 6 or 7, depending on the phase of
+the divider. The request timer copies REQ_AGE into a register of its own one
+edge before it compares, so the core logic must not run before edge 9, which
+puts R0 of ``rst_n`` at edge 6 or later. With one edge less, four-state
+simulation of the netlist leaves ``req_valid`` unknown until the next core
+reset in one of the two phases. In silicon the timers would settle through their own compares
+within one period of the registers, but the state after the reset would not be
+defined.
+
+A pin that is driven without regard to its clock must be held one cycle
+longer than its minimum, because the edges at which it falls and rises may
+each sample it either way.
 
 ``s_axi_aclk`` runs whenever ``clk`` runs, also during either reset, so an AXI
 master sees clock edges while it is reset. It is ``clk`` divided by two, so

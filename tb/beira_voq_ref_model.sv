@@ -12,6 +12,7 @@ package beira_voq_ref_pkg;
     longint       end_pos[$];        // packet ends not yet sent
     bit           end_truncated[$];
     longint       end_edge[$];       // edge of the packet's last taken beat
+    longint       end_cause[$];      // edge that ended the packet: its last beat or the first beat that cut it
     longint       start_pos[$];      // confirmed packet starts not yet sent
     longint       start_edge[$];
     int           tentative;         // trailing bytes of an unconfirmed first beat
@@ -22,6 +23,9 @@ package beira_voq_ref_pkg;
     bit           closed_valid;      // last sent cell was closed and its successor packet is not yet known
     longint       closed_pos;
     longint       closed_edge;
+    longint       closed_cause;
+    bit           closed_truncated;
+    bit           exact_close;       // close edge predicted exactly, see close_edge
     int           cells_requested;
     int           cells_sent;
     bit           used;
@@ -34,6 +38,9 @@ package beira_voq_ref_pkg;
       closed_valid = 0;
       closed_pos = 0;
       closed_edge = 0;
+      closed_cause = 0;
+      closed_truncated = 0;
+      exact_close = 0;
       cells_requested = 0;
       cells_sent = 0;
       used = 0;
@@ -71,6 +78,10 @@ package beira_voq_ref_pkg;
     int     ready_low_run;
     longint current_edge;
 
+    // pipeline stops that the bench knows of, as edge ranges
+    longint stop_first[$];
+    longint stop_last[$];
+
     // check coverage
     int     early_close_checks;
     int     late_close_checks;
@@ -78,6 +89,7 @@ package beira_voq_ref_pkg;
     int     full_cells;
     int     truncated_ends;
     int     aged_checks;
+    int     exact_close_checks;
 
     function new();
       foreach (queue[i]) queue[i] = new();
@@ -105,6 +117,7 @@ package beira_voq_ref_pkg;
       full_cells = 0;
       truncated_ends = 0;
       aged_checks = 0;
+      exact_close_checks = 0;
     endfunction
 
     function void report(string text);
@@ -157,7 +170,7 @@ package beira_voq_ref_pkg;
       end
     endfunction
 
-    function void end_packet(int voq, longint edge_index, bit truncated);
+    function void end_packet(int voq, longint edge_index, bit truncated, longint cause_edge);
       beira_voq_queue q;
       q = queue[voq];
       if (q.data.size() == 0) begin
@@ -167,6 +180,7 @@ package beira_voq_ref_pkg;
       q.end_pos.push_back(q.tail() - 1);
       q.end_truncated.push_back(truncated);
       q.end_edge.push_back(edge_index);
+      q.end_cause.push_back(cause_edge);
       if (truncated) truncated_ends++;
     endfunction
 
@@ -198,7 +212,7 @@ package beira_voq_ref_pkg;
       q.tentative = 0;
       q.used = 1;
       if (q.closed_valid && q.closed_pos == start - 1) begin
-        judge_closed(voq, q.closed_pos, q.closed_edge, q.tentative_edge);
+        judge_closed(voq, q.closed_pos, q.closed_edge, q.closed_cause, q.closed_truncated, q.tentative_edge);
       end
       q.closed_valid = 0;
     endfunction
@@ -210,7 +224,7 @@ package beira_voq_ref_pkg;
         dropping = 0;
         if (open) begin
           if (open_beats >= 2) begin
-            end_packet(open_voq, open_last_edge, 1);
+            end_packet(open_voq, open_last_edge, 1, edge_index);
             count_truncated++;
           end else begin
             drop_tentative(open_voq);
@@ -218,13 +232,13 @@ package beira_voq_ref_pkg;
           end
           open = 0;
         end
-        if (eop) begin
-          count_short++;
-          return;
-        end
         if (voq >= num_voq) begin
           count_bad_voq++;
-          dropping = 1;
+          dropping = !eop;
+          return;
+        end
+        if (eop) begin
+          count_short++;
           return;
         end
         q = queue[voq];
@@ -252,40 +266,105 @@ package beira_voq_ref_pkg;
       open_beats++;
       open_last_edge = edge_index;
       if (eop) begin
-        end_packet(open_voq, edge_index, 0);
+        end_packet(open_voq, edge_index, 0, edge_index);
         open = 0;
       end
     endfunction
 
     // CLOSE TIMING
-    // A close comes no earlier than CLOSE_AGE edges after the queue's last
-    // taken beat. While the stream stays between packets (and the pipeline is
-    // not stopped) it comes no later than 2 x CLOSE_AGE + 16 edges after it.
+    // While the stream stays between packets and the pipeline runs, a close
+    // comes no later than 2 x CLOSE_AGE + 16 edges after the queue's last
+    // taken beat.
     function bit must_close(longint end_edge, longint next_edge);
       int age;
       age = close_age.max_over(end_edge, next_edge);
-      return (next_edge > end_edge + 2 * age + 16) && stream_idle(end_edge + 1, next_edge - 1);
+      return (next_edge > end_edge + 2 * age + 16) && stream_idle(end_edge + 1, next_edge - 1)
+             && !stop_within(end_edge + 1, next_edge - 1);
     endfunction
 
-    function bit must_not_close(longint end_edge, longint next_edge);
-      return next_edge < end_edge + close_age.min_over(end_edge, next_edge);
+    function void note_stop(longint first, longint last);
+      stop_first.push_back(first);
+      stop_last.push_back(last);
     endfunction
 
-    function void judge_closed(int voq, longint pos, longint end_edge, longint next_edge);
-      if (must_not_close(end_edge, next_edge)) begin
+    function bit stop_within(longint first, longint last);
+      foreach (stop_first[i]) if (stop_first[i] <= last && stop_last[i] >= first) return 1;
+      return 0;
+    endfunction
+
+    function bit stopped(longint edge_index);
+      foreach (stop_first[i]) if (edge_index >= stop_first[i] && edge_index <= stop_last[i]) return 1;
+      return 0;
+    endfunction
+
+    // Earliest edge at which the close can enter the pipeline. The queue must
+    // have aged, and its last beat must have left I3, which takes four moves
+    // after the packet's last beat and three after a first beat that cut it.
+    // A move needs an edge at which the pipeline runs.
+    function longint close_floor(longint end_edge, longint cause_edge, bit truncated, longint next_edge);
+      int     age;
+      int     moves;
+      longint leave;
+      age = age_effective(close_age.min_over(end_edge, next_edge));
+      moves = truncated ? 3 : 4;
+      leave = cause_edge;
+      while (moves > 0) begin
+        leave++;
+        if (!stopped(leave)) moves--;
+      end
+      return (end_edge + age + 5 > leave + 2) ? end_edge + age + 5 : leave + 2;
+    endfunction
+
+    // With CLOSE_AGE at 1 (or 0) and nothing else in the way, the close
+    // enters at the first edge from the floor on whose second edge before it
+    // left the stream between packets. -1 when CLOSE_AGE was larger.
+    function longint close_edge(longint end_edge, longint cause_edge, bit truncated, longint next_edge);
+      longint edge_index;
+      if (close_age.max_over(end_edge, next_edge) > 1) return -1;
+      edge_index = close_floor(end_edge, cause_edge, truncated, next_edge);
+      while (edge_index - 2 < open_sum.size() && open_sum[edge_index - 2] != open_sum[edge_index - 3]) edge_index++;
+      return edge_index;
+    endfunction
+
+    function void judge_closed(int voq, longint pos, longint end_edge, longint cause_edge, bit truncated, longint next_edge);
+      longint floor_edge;
+      longint exact_edge;
+      floor_edge = close_floor(end_edge, cause_edge, truncated, next_edge);
+      if (next_edge < floor_edge) begin
         early_close_checks++;
-        report($sformatf("queue %0d: cell closed at stream byte %0d (packet end taken at edge %0d), but the next packet's first beat was taken at edge %0d, within CLOSE_AGE %0d",
-                         voq, pos, end_edge, next_edge, close_age.min_over(end_edge, next_edge)));
+        report($sformatf("queue %0d: cell closed at stream byte %0d (packet end taken at edge %0d, ended at edge %0d), but the next packet's first beat was taken at edge %0d, before the close could enter at edge %0d",
+                         voq, pos, end_edge, cause_edge, next_edge, floor_edge));
       end
       if (must_close(end_edge, next_edge)) late_close_checks++;
+      if (queue[voq].exact_close) begin
+        exact_edge = close_edge(end_edge, cause_edge, truncated, next_edge);
+        if (exact_edge >= 0) begin
+          exact_close_checks++;
+          if (next_edge < exact_edge) begin
+            report($sformatf("queue %0d: cell closed at stream byte %0d, but the next first beat at edge %0d came before the close's edge %0d and must win",
+                             voq, pos, next_edge, exact_edge));
+          end
+        end
+      end
     endfunction
 
-    function void judge_open(int voq, longint pos, longint end_edge, longint next_edge);
-      if (must_not_close(end_edge, next_edge)) early_close_checks++;
-      if (must_close(end_edge, next_edge)) begin
+    function void judge_open(int voq, longint pos, longint end_edge, longint cause_edge, bit truncated, longint next_edge);
+      longint exact_edge;
+      if (next_edge < close_floor(end_edge, cause_edge, truncated, next_edge)) early_close_checks++;
+      if (!truncated && must_close(end_edge, next_edge)) begin
         late_close_checks++;
         report($sformatf("queue %0d: no close after the packet end at stream byte %0d (taken at edge %0d); the stream stayed between packets until the queue's next first beat at edge %0d, past 2 x CLOSE_AGE + 16 = %0d",
                          voq, pos, end_edge, next_edge, 2 * close_age.max_over(end_edge, next_edge) + 16));
+      end
+      if (queue[voq].exact_close) begin
+        exact_edge = close_edge(end_edge, cause_edge, truncated, next_edge);
+        if (exact_edge >= 0) begin
+          exact_close_checks++;
+          if (next_edge >= exact_edge) begin
+            report($sformatf("queue %0d: no close after the packet end at stream byte %0d, but the close was due at edge %0d and the next first beat came at edge %0d",
+                             voq, pos, exact_edge, next_edge));
+          end
+        end
       end
     endfunction
 
@@ -326,6 +405,8 @@ package beira_voq_ref_pkg;
       int ends;
       longint last;
       longint closing_edge;
+      longint closing_cause;
+      bit     closing_truncated;
       current_edge = edge_index;
       q = queue[voq];
       count = desc[8:0];
@@ -393,12 +474,12 @@ package beira_voq_ref_pkg;
       for (int i = 0; i < ends; i++) begin
         longint next_edge;
         if (q.end_pos[i] == last) continue;
-        if (q.end_truncated[i]) continue;
+        if (q.end_truncated[i] && !q.exact_close) continue;
         next_edge = start_edge_at(q, q.end_pos[i] + 1);
         if (next_edge < 0) begin
           report($sformatf("queue %0d: bytes follow the packet end at stream byte %0d without a packet start", voq, q.end_pos[i]));
         end else begin
-          judge_open(voq, q.end_pos[i], q.end_edge[i], next_edge);
+          judge_open(voq, q.end_pos[i], q.end_edge[i], q.end_cause[i], q.end_truncated[i], next_edge);
         end
       end
 
@@ -441,6 +522,8 @@ package beira_voq_ref_pkg;
 
       // consume
       closing_edge = (closed && ends > 0) ? q.end_edge[ends - 1] : -1;
+      closing_cause = (closed && ends > 0) ? q.end_cause[ends - 1] : -1;
+      closing_truncated = (closed && ends > 0) ? q.end_truncated[ends - 1] : 0;
       for (int i = 0; i < count && q.data.size() > 0; i++) begin
         void'(q.data.pop_front());
         void'(q.take_edge.pop_front());
@@ -451,6 +534,7 @@ package beira_voq_ref_pkg;
         void'(q.end_pos.pop_front());
         void'(q.end_truncated.pop_front());
         void'(q.end_edge.pop_front());
+        void'(q.end_cause.pop_front());
       end
       q.closed_valid = 0;
       if (closed && ends > 0) begin
@@ -458,11 +542,13 @@ package beira_voq_ref_pkg;
         next_edge = -1;
         foreach (q.start_pos[i]) if (q.start_pos[i] == q.head) next_edge = q.start_edge[i];
         if (next_edge >= 0) begin
-          judge_closed(voq, q.head - 1, closing_edge, next_edge);
+          judge_closed(voq, q.head - 1, closing_edge, closing_cause, closing_truncated, next_edge);
         end else begin
           q.closed_valid = 1;
           q.closed_pos = q.head - 1;
           q.closed_edge = closing_edge;
+          q.closed_cause = closing_cause;
+          q.closed_truncated = closing_truncated;
         end
       end
       while (q.start_pos.size() > 0 && q.start_pos[0] < q.head) begin

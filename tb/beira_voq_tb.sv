@@ -965,7 +965,7 @@ module beira_voq_tb;
   // reset can run in between.
   task automatic axi_reset_start(input logic [11:0] read_addr, input logic [31:0] close_age);
     note_axi_reset_start();
-    axi.start_reset(4, 1, read_addr, ADDR_CLOSE_AGE, close_age);
+    axi.start_reset(AXI_RESET_EDGES, 1, read_addr, ADDR_CLOSE_AGE, close_age);
   endtask
 
   task automatic axi_reset_finish(input logic [11:0] read_addr, input logic [31:0] close_age);
@@ -981,13 +981,12 @@ module beira_voq_tb;
   endtask
 
   // START OF EVERY RUN
-  // Both resets are held for their minimum length from the start state: the
-  // core for four edges of clk, the AXI port for four of s_axi_aclk.
+  // Both resets are low from the start state and held for their minimum length.
   task automatic start_run();
-    repeat (4) @(posedge clk);
+    repeat (CORE_RESET_EDGES) @(posedge clk);
     rst_n_drive = 1'b1;
     core_release_edge = edge_now;
-    wait (axi.edge_index >= 3);
+    wait (axi.edge_index >= AXI_RESET_EDGES - 1);
     axi.reset_release();
     while (edge_now < core_release_edge + 5) @(posedge clk);
     repeat (5) @(posedge s_axi_aclk);
@@ -1137,15 +1136,21 @@ module beira_voq_tb;
       "ready_toggle":       test_ready_toggle();
       "reset_traffic":      test_reset_traffic();
       "reset_axi_transfer": test_reset_axi_transfer();
+      "reset_lengths":      test_reset_lengths();
       "axi_registers":      test_axi_registers();
       "framing":            test_framing();
       "grants":             test_grants();
+      "bad_tags":           test_bad_tags();
+      "close_race":         test_close_race();
       default:              report($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
 
   // TESTS
+  `include "beira_voq_test_reset_lengths.svh"
+  `include "beira_voq_test_close_race.svh"
+  `include "beira_voq_test_bad_tags.svh"
 
   // SUSTAINED WORKLOAD
   // Light traffic first gives grants that find nothing waiting. The queues
@@ -1421,6 +1426,9 @@ module beira_voq_tb;
     check_counters("close age");
     check_free_cells("close age");
     if (model.early_close_checks == 0 || model.late_close_checks == 0) report("close timing not exercised");
+
+    // The sign-off takes at most twelve runs, so the close race rides here.
+    test_close_race();
   endtask
 
   // R5: PAUSES INSIDE PACKETS AND AN EMPTY FREE LIST
@@ -1515,7 +1523,7 @@ module beira_voq_tb;
   // Both resets at their minimum length, each followed by an access at R3.
   task automatic core_reset_minimum(input bit stray);
     core_reset_assert();
-    repeat (3) @(posedge clk);
+    repeat (CORE_RESET_EDGES - 1) @(posedge clk);
     core_reset_release();
     core_access_at_r3(rng.range(0, num_voq - 1), stray);
   endtask
@@ -1627,8 +1635,8 @@ module beira_voq_tb;
     // core reset alone, with grants in it that must be dropped uncounted
     core_reset_assert();
     repeat (3) @(posedge clk);
-    for (int i = 0; i < 8; i++) forced_grants.push_back(rng.range(0, num_voq - 1));
-    repeat (7) @(posedge clk);
+    for (int i = 3; i < CORE_RESET_EDGES; i++) forced_grants.push_back(rng.range(0, num_voq - 1));
+    repeat (CORE_RESET_EDGES - 4) @(posedge clk);
     core_reset_release();
 
     // grants at R0 to R2 are dropped uncounted, the one at R3 is counted
@@ -1708,6 +1716,9 @@ module beira_voq_tb;
     drain("reset in an AXI transfer");
     check_counters("reset in an AXI transfer");
     check_free_cells("reset in an AXI transfer");
+
+    // The sign-off bench has no run to spare, so the lengths sweep runs here.
+    test_reset_lengths();
   endtask
 
   // REGISTERS
@@ -1990,6 +2001,9 @@ module beira_voq_tb;
     cut_while_stopped();
     check_free_cells("framing");
     if (model.truncated_ends == 0) report("no truncated packet end was checked");
+
+    // The sign-off bench has no run to spare, so the bad tags run here.
+    test_bad_tags();
   endtask
 
   // A first beat that cuts a packet while the pipeline is stopped must still
@@ -2194,4 +2208,5 @@ module beira_voq_tb;
     while (forced_grants.size() > 0) @(posedge clk);
     check_counters("saturated counters");
   endtask
+
 endmodule

@@ -10,6 +10,12 @@ package beira_voq_tb_pkg;
   localparam int CREDIT_WINDOW = 16;
   localparam int GRANT_LATENCY = 5;
 
+  // RESET LENGTHS
+  // Rising edges of each domain's clock that sample the pin low, E0 up to the
+  // edge before R0
+  localparam int CORE_RESET_EDGES = 6;
+  localparam int AXI_RESET_EDGES = 4;
+
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID            = 12'h000;
   localparam logic [11:0] ADDR_CONFIG        = 12'h004;
