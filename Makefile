@@ -315,15 +315,34 @@ targets: $(FINAL_DIR)/6_final.odb flow/targets.tcl flow/check_common.tcl
 	  || { grep -E "^(ok|FAIL|note)|targets|Error" $(FINAL_DIR)/targets.log; exit 1; }
 	@grep -E "^(ok|FAIL|note)|targets" $(FINAL_DIR)/targets.log
 
+# FLOW AGAINST SIGN-OFF
+# Setup at SS and hold at FF of every endpoint, on the flow's own extraction of the
+# final database and in the sign-off command's tables, in both modes. The sign-off
+# tables must be of the same final DEF, so this follows a make signoff.
+SPREAD_DIR := $(BUILD)/spread
+SIGNOFF_TIMING ?= build/signoff/$(DESIGN_TOP)/timing
+SPREAD_SESSION := $(TWO_CORNERS) SPREAD_ODB=$(FINAL_DIR)/6_final.odb STAGE_DIR=$(SPREAD_DIR)
+
+.PHONY: spread
+spread: $(FINAL_DIR)/6_final.odb flow/spread.tcl flow/common.tcl flow/settings.tcl scripts/timing_spread.py
+	@mkdir -p $(SPREAD_DIR)
+	$(call run_layout,flow/spread.tcl,$(SPREAD_DIR)/spread_func.log,$(SPREAD_SESSION) BEIRA_MODE=func)
+	$(call run_layout,flow/spread.tcl,$(SPREAD_DIR)/spread_shift.log,$(SPREAD_SESSION) BEIRA_MODE=shift)
+	$(PYTHON_EXE) scripts/timing_spread.py --flow-dir $(SPREAD_DIR) --signoff-dir $(SIGNOFF_TIMING) \
+	  --modes func shift --out $(SPREAD_DIR) > $(SPREAD_DIR)/spread.rpt
+	@cat $(SPREAD_DIR)/spread.rpt
+
 # SIGN-OFF
 # Every stage to GDS, then the sign-off command over every check in both modes, and
 # beside it the project's own checks. Each step is a pass, a miss that signoff/pending
 # lists under the step's name, or a fail. The command reads the list itself, and
 # records its figures in runs/signoff.csv, which is committed after the run.
 SIGNOFF_RUN_DIR := build/signoff_run
-SIGNOFF_STEPS := signoff floorplan insertion targets scan_chains scan_flush reset_x equivalence_final
+SIGNOFF_STEPS := signoff floorplan insertion targets scan_chains scan_flush reset_x bad_tags \
+  equivalence_final commit_room
 SIGNOFF_OWN_TARGETS := floorplan=check-floorplan insertion=insertion targets=targets \
-  scan_chains=scan-chains scan_flush=scan-flush reset_x=reset-x equivalence_final=equivalence-final
+  scan_chains=scan-chains scan_flush=scan-flush reset_x=reset-x bad_tags=bad-tags-gate \
+  equivalence_final=equivalence-final commit_room=prove-commit-room
 
 .PHONY: signoff insertion targets equivalence-final
 signoff:
@@ -369,23 +388,6 @@ ci:
 	@( signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 6 \
 	     > $(CI_DIR)/signoff_sources.log 2>&1; echo $$? > $(CI_DIR)/signoff_sources.rc ) &
 	@$(MAKE) --no-print-directory check-floorplan > $(CI_DIR)/flow.log 2>&1; echo $$? > $(CI_DIR)/flow.rc
-# FLOW AGAINST SIGN-OFF
-# Setup at SS and hold at FF of every endpoint, on the flow's own extraction of the
-# final database and in the sign-off command's tables, in both modes. The sign-off
-# tables must be of the same final DEF, so this follows a make signoff.
-SPREAD_DIR := $(BUILD)/spread
-SIGNOFF_TIMING ?= build/signoff/$(DESIGN_TOP)/timing
-SPREAD_SESSION := $(TWO_CORNERS) SPREAD_ODB=$(FINAL_DIR)/6_final.odb STAGE_DIR=$(SPREAD_DIR)
-
-.PHONY: spread
-spread: $(FINAL_DIR)/6_final.odb flow/spread.tcl flow/common.tcl flow/settings.tcl scripts/timing_spread.py
-	@mkdir -p $(SPREAD_DIR)
-	$(call run_layout,flow/spread.tcl,$(SPREAD_DIR)/spread_func.log,$(SPREAD_SESSION) BEIRA_MODE=func)
-	$(call run_layout,flow/spread.tcl,$(SPREAD_DIR)/spread_shift.log,$(SPREAD_SESSION) BEIRA_MODE=shift)
-	$(PYTHON_EXE) scripts/timing_spread.py --flow-dir $(SPREAD_DIR) --signoff-dir $(SIGNOFF_TIMING) \
-	  --modes func shift --out $(SPREAD_DIR) > $(SPREAD_DIR)/spread.rpt
-	@cat $(SPREAD_DIR)/spread.rpt
-
 	@if [ "$$(cat $(CI_DIR)/flow.rc)" = 0 ]; then \
 	   $(MAKE) --no-print-directory equivalence > $(CI_DIR)/equivalence.log 2>&1; echo $$? > $(CI_DIR)/equivalence.rc; \
 	   signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def --out build/signoff/early -j 4 \

@@ -87,3 +87,66 @@ from = ["s_axi_aresetn"]
 to = ["u_reset_axi.u_stage1"]
 modes = ["func"]
 reason = "the AXI4-Lite reset pin is asynchronous and reaches only the first stage of its two-flop synchronizer on clk_axi"
+
+# FAULTS IN THE PROJECT'S OWN CHECKS
+# The make targets reach their inputs through the stage stamps, so each fault on
+# a layout lists every stage database up to the one that its check reads. Without
+# them the copy lacks those databases and runs the layout stages again.
+[[fault]]
+name = "macro_off_row"
+build = "python3 tests/faults/move_macro.py"
+command = "make check-floorplan"
+says = "is flush with neither the top nor the bottom edge"
+release = true
+needs = ["build/flow/synth/beira_voq.v", "build/flow/floorplan/2_floorplan.odb", "build/flow/floorplan/2_floorplan.def",
+         "build/flow/place/3_place.odb", "build/flow/place/3_place.def"]
+
+[[fault]]
+name = "weak_clock_root"
+build = "make -f tests/faults/faults.mk fault-weak-clock-root"
+command = "make insertion"
+says = "clocks over their limit"
+release = true
+needs = ["build/flow/synth/beira_voq.v", "build/flow/floorplan/2_floorplan.odb", "build/flow/place/3_place.odb",
+         "build/flow/cts/4_cts.odb", "build/flow/route/5_1_grt.odb", "build/flow/route/5_2_route.odb",
+         "build/flow/eco/5_3_eco.odb", "build/flow/final/6_final.odb"]
+
+[[fault]]
+name = "slvt_everywhere"
+build = "python3 tests/faults/swap_slvt.py"
+command = "make targets"
+says = "FAIL slvt"
+release = true
+needs = ["build/flow/synth/beira_voq.v", "build/flow/floorplan/2_floorplan.odb", "build/flow/place/3_place.odb",
+         "build/flow/cts/4_cts.odb", "build/flow/route/5_1_grt.odb", "build/flow/route/5_2_route.odb",
+         "build/flow/eco/5_3_eco.odb", "build/flow/final/6_final.odb", "build/flow/final/6_final.def"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py"
+command = "make scan-chains"
+says = "whose output reaches no scan input"
+release = true
+needs = ["build/flow/final/6_final.v"]
+
+[[fault]]
+name = "scan_mode_tied_off"
+build = "python3 tests/faults/scan_mode_tied_off.py"
+command = "make scan-flush"
+says = "scan shift FAIL"
+release = true
+needs = ["build/flow/final/6_final.v"]
+
+[[fault]]
+name = "axi_ready_without_reset"
+patch = "tests/faults/axi_ready_no_reset.patch"
+command = "make reset-x-rtl"
+says = "reset X FAIL"
+
+[[fault]]
+name = "reset_stage_bypassed"
+build = "python3 tests/faults/bypass_reset_stage.py"
+command = "make reset-x"
+says = "reset X FAIL"
+release = true
+needs = ["build/flow/final/6_final.v"]
