@@ -24,6 +24,7 @@ include tools/tools.mk
 include tools/sim.mk
 -include model/model.mk
 include formal/formal.mk
+include eco/revb.mk
 
 # SOURCES
 RTL_PACKAGE := rtl/beira_voq_pkg.sv

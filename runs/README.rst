@@ -218,3 +218,14 @@ fill and decap cells. Each run's record is beside this file.
      - \-
      - \-
      - 75,714
+   * - 22
+     - d25c435, revision B ECO
+     - 48
+     - revision B from run 18's layout, sign-off timing, equiv, rtl, placement, routing and frozen
+     - +41.9 (sign-off +48.4)
+     - 0
+     - +10.3 (sign-off +9.5)
+     - \-
+     - 0
+     - \-
+     - 75,714

@@ -1,0 +1,35 @@
+# REVISION B
+# An ECO on revision A's final database. The request and grant pins move to the north
+# edge, the changed nets are routed again, and the cells of revision B's tighter port
+# paths are repaired. Revision A's stages run first if their inputs changed.
+REVB_DIR := build/revb
+REVB_FINAL_ODB := $(REVB_DIR)/7_final.odb
+REVB_SDC := constraints/beira_voq_revb.sdc
+REVB_SCRIPTS := flow/common.tcl flow/settings.tcl flow/flow_checks.tcl eco/revb.tcl eco/revb_pins.tcl
+REVB_SIGNOFF_DIR ?= build/signoff/$(DESIGN_TOP)_revb
+
+.PHONY: revb revb-targets
+
+$(REVB_DIR)/inputs.sha: FORCE | $(FINAL_DIR)/6_final.odb
+	$(call stamp,$(FINAL_DIR)/6_final.odb $(REVB_SDC) $(SDC_FILE) $(REVB_SCRIPTS) tools/tools.mk,$(FAST_LIB_FILES) $(DONT_USE_CELLS))
+
+$(REVB_FINAL_ODB): $(REVB_DIR)/inputs.sha
+	$(call run_layout,eco/revb.tcl,$(REVB_DIR)/revb.log,$(TWO_CORNERS) SDC_FILE=$(REVB_SDC) \
+	  REVA_ODB=$(FINAL_DIR)/6_final.odb STAGE_DIR=$(REVB_DIR))
+	@grep -E "^timing |^port |^changes |^cells:" $(REVB_DIR)/revb.log
+	@echo "router violations left: $$(grep -c '^violation type' $(REVB_DIR)/revb_drc.rpt || true)"
+
+$(REVB_DIR)/7_final.gds: $(REVB_FINAL_ODB) flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --tech $(KLAYOUT_TECH) --def $(REVB_DIR)/7_final.def \
+	  --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) --out $@ > $(REVB_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(REVB_DIR)/gds.log; exit 1; }
+	@tail -3 $(REVB_DIR)/gds.log
+
+revb: $(REVB_DIR)/7_final.gds
+
+# TARGETS OF REVISION B
+# The port budgets as the sign-off command read them in each mode, and the cells
+# changed against revision A. Run after the sign-off command on revision B.
+revb-targets: eco/revb_targets.py
+	$(PYTHON_EXE) eco/revb_targets.py --signoff $(REVB_SIGNOFF_DIR) \
+	  --reference $(FINAL_DIR)/6_final.def --revision $(REVB_DIR)/7_final.def
