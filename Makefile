@@ -209,44 +209,88 @@ $(FINAL_DIR)/6_final.gds: $(FINAL_DIR)/6_final.odb flow/gds.py
 gds: $(FINAL_DIR)/6_final.gds
 
 # HAND-OFF VIEWS
-# Abstract, netlist, GDS, constraints, and a timing model and SPEF for each corner,
-# from the final database. Each corner is written in a session of its own with only
-# its libraries loaded, because with both loaded the fast model took the slow
-# minimum period. The models are timed on a copy of the constraints without
-# set_driving_cell, so that no driver on the clock port is counted into their arcs.
+# Each revision gets a folder of its own: the routed database with its DEF, the GDS,
+# the final netlist, the abstract, the pin order, an SDC for each mode, and a timing
+# model and SPEF for each corner. The DEF, GDS and netlist are taken from beside the
+# database, under its name. Each corner is written in a session of its own with only
+# its libraries loaded, because with both loaded the fast model took the slow minimum
+# period.
 VIEWS_DIR := build/views
 VIEWS_SCRIPTS := flow/common.tcl flow/settings.tcl flow/views.tcl
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .gds .sdc _ss.lib _ff.lib _ss.spef _ff.spef)
-VIEW_SESSION := SDC_FILE=$(VIEWS_DIR)/run/model.sdc VIEW_DRIVERS=$(VIEWS_DIR)/run/drivers.sdc FINAL_ODB=$(FINAL_DIR)/6_final.odb STAGE_DIR=$(VIEWS_DIR)
+VIEW_SUFFIXES := .odb .def .gds .v .lef .pins _func.sdc _shift.sdc _ss.lib _ff.lib _ss.spef _ff.spef
+OPEN_TIMER := sta
+VIEW_TOLERANCE := 5.0
 
-$(VIEWS_DIR)/inputs.sha: FORCE | $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.gds
-	$(call stamp,$(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.v $(FINAL_DIR)/6_final.gds $(SDC_FILE) $(VIEWS_SCRIPTS) tools/tools.mk,$(LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(TECH_LEF))
+REVA_FINAL_ODB := $(FINAL_DIR)/6_final.odb
+REVA_SDC := $(SDC_FILE)
+REVA_SIGNOFF_TIMING := build/signoff/$(DESIGN_TOP)/timing
 
-$(VIEWS_DIR)/run/model.sdc: $(VIEWS_DIR)/inputs.sha
-	@mkdir -p $(@D)
-	grep '^set_driving_cell' $(SDC_FILE) > $(VIEWS_DIR)/run/drivers.sdc || true
-	sed '/^set_driving_cell/d' $(SDC_FILE) > $@
-	! grep -n set_driving_cell $@
+# Revision B's database and constraints come from eco/revb.mk, which must be read
+# above this section, because the rules below are made while the Makefile is read.
+VIEW_REVISIONS := a
+ifdef REVB_FINAL_ODB
+VIEW_REVISIONS += b
+REVB_SIGNOFF_TIMING ?= $(or $(REVB_SIGNOFF_DIR),build/signoff/$(DESIGN_TOP)_revb)/timing
+endif
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib: $(VIEWS_DIR)/run/model.sdc
-	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/run/views_ss.log,$(VIEW_SESSION) VIEW_CORNER=ss)
-	@grep "^view " $(VIEWS_DIR)/run/views_ss.log
+view_session = VIEW_SDC=$(3) VIEW_ODB=$(2) STAGE_DIR=$(VIEWS_DIR)/$(1)
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib: $(VIEWS_DIR)/run/model.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib
-	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/run/views_ff.log,$(VIEW_SESSION) VIEW_CORNER=ff \
-	  LIB_FILES="$(FAST_LIB_FILES)" VIEW_SLOW_LIB=$(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib)
-	@grep "^view " $(VIEWS_DIR)/run/views_ff.log
+# $(1) revision, $(2) corner, $(3) session, $(4) sign-off timing
+view_timer = env VIEW_DIR=$(VIEWS_DIR)/$(1) VIEW_CORNER=$(2) VIEW_SESSION=$(3) SIGNOFF_TIMING=$(4) VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
+  $(if $(filter ff,$(2)),LIB_FILES="$(FAST_LIB_FILES)") $(OPEN_TIMER) -no_splash -exit flow/views_timing.tcl \
+  > $(VIEWS_DIR)/$(1)/run/$(3)_$(2).log 2>&1 || { tail -5 $(VIEWS_DIR)/$(1)/run/$(3)_$(2).log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN_TOP).v: $(VIEWS_DIR)/inputs.sha
-	cp $(FINAL_DIR)/6_final.v $@
+# $(1) revision, $(2) its final database, $(3) its constraints, $(4) its sign-off timing
+define revision_views
+$(VIEWS_DIR)/$(1)/inputs.sha: FORCE | $(2) $(basename $(2)).gds
+	$$(call stamp,$(addprefix $(basename $(2)),.odb .def .v .gds) $(sort $(3) $(SDC_FILE)) $(VIEWS_SCRIPTS) tools/tools.mk,$(LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(TECH_LEF))
 
-$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(VIEWS_DIR)/inputs.sha
-	cp $(FINAL_DIR)/6_final.gds $@
+$(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_ss.lib: $(VIEWS_DIR)/$(1)/inputs.sha
+	@mkdir -p $(VIEWS_DIR)/$(1)/run
+	$$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/$(1)/run/views_ss.log,$(call view_session,$(1),$(2),$(3)) VIEW_CORNER=ss BEIRA_MODE=func)
+	@grep "^view " $(VIEWS_DIR)/$(1)/run/views_ss.log
 
-.PHONY: views
-views: $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).gds
-	@for file in $(VIEW_FILES); do test -s $$file || { echo "missing or empty: $$file"; exit 1; }; done
-	@ls -l $(VIEW_FILES)
+$(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_ff.lib: $(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_ss.lib
+	$$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/$(1)/run/views_ff.log,$(call view_session,$(1),$(2),$(3)) VIEW_CORNER=ff BEIRA_MODE=func \
+	  LIB_FILES="$(FAST_LIB_FILES)" VIEW_SLOW_LIB=$(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_ss.lib)
+	@grep "^view " $(VIEWS_DIR)/$(1)/run/views_ff.log
+
+$(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_shift.sdc: $(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_ss.lib
+	$$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/$(1)/run/views_shift.log,$(call view_session,$(1),$(2),$(3)) VIEW_CORNER=ss BEIRA_MODE=shift)
+	@grep "^view " $(VIEWS_DIR)/$(1)/run/views_shift.log
+
+$(addprefix $(VIEWS_DIR)/$(1)/$(DESIGN_TOP).,odb def gds v): $(VIEWS_DIR)/$(1)/$(DESIGN_TOP).%: $(VIEWS_DIR)/$(1)/inputs.sha
+	cp $(basename $(2)).$$* $$@
+
+.PHONY: views-$(1)
+views-$(1): $(addprefix $(VIEWS_DIR)/$(1)/$(DESIGN_TOP),.odb .def .gds .v _ff.lib _shift.sdc)
+	@for file in $(addprefix $(VIEWS_DIR)/$(1)/$(DESIGN_TOP),$(VIEW_SUFFIXES)); do \
+	   test -s $$$$file || { echo "missing or empty: $$$$file"; exit 1; }; done
+	@ls -l $(VIEWS_DIR)/$(1)
+
+# The flat block and the models as a cell of a top, each in the open timer at each
+# corner, beside the sign-off's port slacks. The models must agree with the flat block.
+.PHONY: views-timing-$(1)
+views-timing-$(1): views-$(1) flow/views_timing.tcl
+	$(call view_timer,$(1),ss,flat,$(4))
+	$(call view_timer,$(1),ff,flat,$(4))
+	$(call view_timer,$(1),ss,abstract,$(4))
+	$(call view_timer,$(1),ff,abstract,$(4))
+	@grep -h "^flat\|^compare\|^corner" $(VIEWS_DIR)/$(1)/run/flat_ss.log $(VIEWS_DIR)/$(1)/run/flat_ff.log \
+	  $(VIEWS_DIR)/$(1)/run/abstract_ss.log $(VIEWS_DIR)/$(1)/run/abstract_ff.log
+endef
+
+$(eval $(call revision_views,a,$(REVA_FINAL_ODB),$(REVA_SDC),$(REVA_SIGNOFF_TIMING)))
+ifdef REVB_FINAL_ODB
+$(eval $(call revision_views,b,$(REVB_FINAL_ODB),$(REVB_SDC),$(REVB_SIGNOFF_TIMING)))
+endif
+
+.PHONY: views views-timing
+views: $(addprefix views-,$(VIEW_REVISIONS))
+	@if [ -n "$(REVB_FINAL_ODB)" ] && [ "$(VIEW_REVISIONS)" = a ]; then \
+	   echo "REVB_FINAL_ODB is set below the hand-off views, so revision B has none"; exit 1; fi
+
+views-timing: $(addprefix views-timing-,$(VIEW_REVISIONS))
 
 # FLOORPLAN AND SCAN CHECK
 # The script judges the floorplan and placed DEFs, and the flow's settings, against

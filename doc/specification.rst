@@ -1310,54 +1310,84 @@ Power grid
 Hand-off views
 --------------
 
-``make views`` writes the views that a top needs to place and time the block
-into ``build/views``, from the final database. It is not part of
-``make signoff`` or CI. Each corner's timing model and SPEF come from a layout
-session of their own with only that corner's libraries loaded, because a
-session with both corners gave the fast model the slow minimum period. The
-models are timed on a copy of the constraints without ``set_driving_cell``,
-so that no driver on ``clk`` is counted into their arcs.
+``make views`` writes the views that a top needs to place, time and test the
+block, one folder for each revision: ``build/views/a`` from the final
+database, and ``build/views/b`` from revision B's once its make rules are
+present. It is not part of ``make signoff`` or CI. The Beira-VOQ integration
+note describes the views as a top uses them.
 
-===================== ====== ==================================================
-File                  Corner Written from
-===================== ====== ==================================================
-``beira_voq.lef``     all    ``write_abstract_lef -bloat_occupied_layers``: the
-                             pins on M4, M5 and M9, and every layer in use
-                             obstructed over the whole die
-``beira_voq.v``       all    the final netlist, without taps and fillers
-``beira_voq.gds``     all    a copy of the GDS of ``make gds``
-``beira_voq.sdc``     SS     ``write_sdc`` in the SS session, described below
-``beira_voq_ss.lib``  SS     ``write_timing_model`` on the SS SPEF
-``beira_voq_ff.lib``  FF     ``write_timing_model`` on the FF SPEF
-``beira_voq_ss.spef`` SS     ``extract_parasitics`` with the platform's rules
-``beira_voq_ff.spef`` FF     ``extract_parasitics`` with the platform's rules
-===================== ====== ==================================================
+======================= ====== ==================================================
+File                    Corner Written from
+======================= ====== ==================================================
+``beira_voq.odb``       all    a copy of the final database
+``beira_voq.def``       all    a copy of its DEF
+``beira_voq.v``         all    the final netlist, without taps and fillers
+``beira_voq.gds``       all    a copy of the GDS of the layout
+``beira_voq.lef``       all    ``write_abstract_lef -bloat_occupied_layers``: the
+                               pins on M4, M5 and M9, and every layer in use
+                               obstructed over the whole die
+``beira_voq.pins``      all    every signal pin with its direction, edge, layer
+                               and place along the edge, in order
+``beira_voq_func.sdc``  SS     ``write_sdc`` in the SS session of the mode
+``beira_voq_shift.sdc`` SS     ``write_sdc`` in the SS session of the mode
+``beira_voq_ss.lib``    SS     ``write_timing_model`` on the SS SPEF
+``beira_voq_ff.lib``    FF     ``write_timing_model`` on the FF SPEF
+``beira_voq_ss.spef``   SS     ``extract_parasitics`` with the platform's rules
+``beira_voq_ff.spef``   FF     ``extract_parasitics`` with the platform's rules
+======================= ====== ==================================================
 
-The SDC is the one written by the tool, not a copy of
-``constraints/beira_voq.sdc``. It holds the functional mode with propagated
-clocks and the port drivers, and each budget on ``clk`` names the register
-that ``at_mean_arrival`` chose at SS, so it needs none of the sign-off
-command's SDC procedures.
-
-- The make target fails when a view is missing or empty, and when the FF
-  model's clock-to-output, minimum period or clock insertion is not below the
-  SS model's.
+- Each corner's timing model and SPEF come from a layout session of their own
+  with only that corner's libraries loaded, because a session with both
+  corners gave the fast model the slow minimum period.
+- The constraints are the revision's own file, read with ``BEIRA_MODE``
+  naming the mode. ``set_driving_cell`` is held back while it is read, also
+  in the files that it sources, so that no driver on ``clk`` is counted into
+  the models' arcs. The drivers are applied again before ``write_sdc``,
+  because the block was closed with them.
+- Each budget on ``clk`` in the SDC names the register that
+  ``at_mean_arrival`` chose at SS on the views' own extraction, so the SDC
+  needs none of the sign-off command's SDC procedures. The sign-off chooses
+  its register per corner on its own extraction, and its port slacks differ
+  from the flat timing of the views by up to 25 ps at SS and 10 ps at FF
+  (run 23).
+- The make target fails when a view is missing or empty, when a signal pin
+  has no shape or lies off the die edge, and when the FF model's
+  clock-to-output, minimum period or clock insertion is not below the SS
+  model's.
 - The kit's extraction rules have one RC model, so the two SPEF files hold
   the same nets and differ only in a few resistances at pins.
-- The checks and clock-to-output arcs of the models include the block's clock
-  tree, which they also give as a clock tree path on ``clk``. A top must be
-  timed with propagated clocks. With an ideal clock, OpenSTA read the input
-  hold and the clock-to-output at the block's pins about one insertion delay
-  (318 ps at SS) smaller.
 - The models are for the functional mode. ``scan_en`` and ``scan_mode`` are
   held at 0 and have no arcs, nor do the ports that the logic does not use.
-- ``s_axi_aclk`` leaves the block as a clock and has no arc in the models, so
-  its delay from ``clk`` must come from flat timing with the netlist and SPEF.
+  ``s_axi_aclk`` leaves the block as a clock and has no arc in the models.
+- The models' checks and clock-to-output arcs include the block's clock
+  tree, which they also give as a clock tree path on ``clk``, so a top must
+  be timed with propagated clocks. Their clock-to-output arcs leave out the
+  design's 5% derate, which a top must put on the block's cell.
 - The abstract has no antenna data.
-- Timed in OpenSTA with the handed-off netlist, FF SPEF and SDC, hold at FF
-  read +1.3 ps, where the final stage's own timing read +5.7 ps and the
-  sign-off command +9.5 ps. The cause of the difference was not found, so a
-  top that times the block flat should allow for it.
+
+``make views-timing`` checks the models. For each revision and corner it
+times the flat block (netlist, SPEF and functional SDC) and then the models
+as the one cell of a top in OpenSTA, with the budgets moved to the ``clk``
+pin by the reference register's arrival in the flat timing. It fails when a
+port has a path in the flat block and none in the models, or reads more than
+5 ps more slack on the models, and it lists every port beside the sign-off
+command's port slacks. In run 23 the ``clk`` ports agreed within 3.5 ps, and
+the AXI ports read 10 to 26 ps less on the models, because the clock path
+that ``s_axi_aclk`` shares with ``clk_axi`` gets no reconvergence credit
+once it is cut at the pin.
+
+The hold at FF was reported as +1.3 ps in OpenSTA on the handed-off
+netlist, FF SPEF and SDC, against +5.7 ps in the flow and +9.5 ps at sign-off.
+Run 23 did not reproduce the +1.3 ps. On run 18's views the same session
+read +10.3 ps, as the final stage of run 18 did (+5.7 ps was the final
+stage's figure in runs 12 to 15). Term by term the worst sign-off path
+differs only in its wire delays, and with the sign-off's SPEF in its place
+the session read the sign-off's +9.5 ps. The 0.7 ps is therefore the
+extraction, which the sign-off runs with its own settings. A session on the
+same views without the port drivers read +2.3 ps on an input, the nearest
+reading to the reported one, and a session with SS and FF loaded as two
+corners read -58.2 ps on the AXI inputs at FF. A top must time the block one
+corner at a time and with the drivers of the SDC or its own.
 
 Revision B
 ----------

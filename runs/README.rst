@@ -229,3 +229,14 @@ fill and decap cells. Each run's record is beside this file.
      - 0
      - \-
      - 75,714
+   * - 23
+     - d25c435, views of runs 18 and 22
+     - 48
+     - hand-off views of both revisions, flat block and models timed
+     - +66.7 (views, revision A; sign-off +73.0)
+     - 0
+     - +10.3 (sign-off +9.5)
+     - \-
+     - \-
+     - \-
+     - 75,714
