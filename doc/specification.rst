@@ -1288,8 +1288,9 @@ technology LEF.
   40 um of both.
 - The south window is the tightest. Its 150 pins at a spacing of two tracks
   (0.096 um) take 14.4 um of the 20 um and leave the M5 straps their tracks.
-  ``clk`` takes the window's west end, within 2 um of the centre of the south
-  edge.
+  The pins follow in the order of the pin script, and ``clk`` lands at
+  x = 168.1 um, 12.5 um east of the centre of the south edge (run 18), not at
+  the window's west end as first planned.
 
 Power grid
 ~~~~~~~~~~
