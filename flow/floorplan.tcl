@@ -7,8 +7,9 @@ read_sdc $env(SDC_FILE)
 set block [ord::get_db_block]
 
 # OUTLINE
-# The core holds the macros and the cells at the starting utilization, each flop
-# counted at the area of its scan twin, in a rectangle of the given aspect.
+# At RTL freeze the core was sized to hold the macros and the cells at the starting
+# utilization, each flop counted at the area of its scan twin, in a rectangle of the
+# given aspect. That outline is kept, so the sizing now only reports what it would give.
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chain_flops [scan_flops $block]
@@ -39,10 +40,16 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $core_aspect / $row_height) * $row_height}]
-puts [format "outline: cells %.0f um2 (after the scan swap), macros %.0f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+set sized_width [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
+set sized_height [expr {ceil($sized_width / $core_aspect / $row_height) * $row_height}]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+if {abs(fmod($core_width / $site_width + 0.5, 1.0) - 0.5) > 1e-6 || abs(fmod($core_height / $row_height + 0.5, 1.0) - 0.5) > 1e-6} {
+  error "the frozen core $core_width x $core_height um is off the site grid"
+}
+puts [format "outline: cells %.0f um2 (after the scan swap), macros %.0f um2, core %.3f x %.3f um as frozen (sizing gives %.3f x %.3f), utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $sized_width $sized_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # The core is inset from the die's edges, so that rails and straps end short of them.
 # Only the M9 straps then become supply pins, and the outer rails keep their vias. The

@@ -1,6 +1,10 @@
 # FLOORPLAN
 set core_utilization  0.46     ;# cells after the scan swap and macros, over the core
 set core_aspect       1.2      ;# width over height
+# The core of the outline fixed at RTL freeze (die 311.310 x 259.740 um with the insets
+# below), which later RTL changes keep
+set frozen_core_width  310.878
+set frozen_core_height 259.200
 set bank_channel      16.0     ;# between the two macros of a bank
 set pin_window        20.0     ;# between banks 2 and 3 on the south edge
 set macro_back_gap    2.0      ;# between macros that turn their backs to each other
