@@ -379,9 +379,10 @@ spread: $(FINAL_DIR)/6_final.odb flow/spread.tcl flow/common.tcl flow/settings.t
 
 # SIGN-OFF
 # Every stage to GDS, then the sign-off command over every check in both modes, and
-# beside it the project's own checks. Each step is a pass, a miss that signoff/pending
-# lists under the step's name, or a fail. The command reads the list itself, and
-# records its figures in runs/signoff.csv, which is committed after the run.
+# beside it the project's own checks, first for revision A and then for revision B,
+# which is built from revision A's final database. Each step is a pass, a miss that
+# signoff/pending lists under the step's name, or a fail. The command reads the list
+# itself, and records its figures in runs/signoff.csv, which is committed after the run.
 SIGNOFF_RUN_DIR := build/signoff_run
 SIGNOFF_STEPS := signoff floorplan insertion targets scan_chains scan_flush reset_x bad_tags \
   equivalence_final commit_room
@@ -389,31 +390,45 @@ SIGNOFF_OWN_TARGETS := floorplan=check-floorplan insertion=insertion targets=tar
   scan_chains=scan-chains scan_flush=scan-flush reset_x=reset-x bad_tags=bad-tags-gate \
   equivalence_final=equivalence-final commit_room=prove-commit-room
 
-.PHONY: signoff insertion targets equivalence-final
-signoff:
-	@rm -rf $(SIGNOFF_RUN_DIR) && mkdir -p $(SIGNOFF_RUN_DIR)
-	$(MAKE) --no-print-directory gds final check-floorplan
-	@( signoff run $(SIGNOFF_CONFIG) --record -j 6 > $(SIGNOFF_RUN_DIR)/signoff.log 2>&1; \
-	   echo $$? > $(SIGNOFF_RUN_DIR)/signoff.rc ) &
-	@for pair in $(SIGNOFF_OWN_TARGETS); do \
+# $(1) run folder, $(2) configuration, $(3) own steps as name=target, run beside the
+# command, $(4) own steps run after it, $(5) every step in the order of the summary
+define signoff_level
+	@rm -rf $(1) && mkdir -p $(1)
+	@( signoff run $(2) --record -j 6 > $(1)/signoff.log 2>&1; echo $$? > $(1)/signoff.rc ) &
+	@for pair in $(3); do \
 	   step=$${pair%%=*}; target=$${pair#*=}; \
-	   $(MAKE) --no-print-directory $$target > $(SIGNOFF_RUN_DIR)/$$step.log 2>&1; \
-	   echo $$? > $(SIGNOFF_RUN_DIR)/$$step.rc; \
+	   $(MAKE) --no-print-directory $$target > $(1)/$$step.log 2>&1; echo $$? > $(1)/$$step.rc; \
 	 done
-	@while [ ! -e $(SIGNOFF_RUN_DIR)/signoff.rc ]; do sleep 10; done
+	@while [ ! -e $(1)/signoff.rc ]; do sleep 10; done
+	@for pair in $(4); do \
+	   step=$${pair%%=*}; target=$${pair#*=}; \
+	   $(MAKE) --no-print-directory $$target > $(1)/$$step.log 2>&1; echo $$? > $(1)/$$step.rc; \
+	 done
 	@passed=0; listed=0; failed=0; \
-	 for step in $(SIGNOFF_STEPS); do \
-	   echo "== $$step"; tail -n 30 $(SIGNOFF_RUN_DIR)/$$step.log; \
-	   if [ "$$(cat $(SIGNOFF_RUN_DIR)/$$step.rc)" = 0 ]; then \
-	     if [ $$step = signoff ] && ! tail -n 1 $(SIGNOFF_RUN_DIR)/$$step.log | grep -q "SIGNOFF PASS"; then \
-	       listed=$$((listed+1)); echo "MISS $$step: $$(tail -n 1 $(SIGNOFF_RUN_DIR)/$$step.log)"; \
+	 for step in $(5); do \
+	   echo "== $$step"; tail -n 30 $(1)/$$step.log; \
+	   if [ "$$(cat $(1)/$$step.rc)" = 0 ]; then \
+	     if [ $$step = signoff ] && ! tail -n 1 $(1)/$$step.log | grep -q "SIGNOFF PASS"; then \
+	       listed=$$((listed+1)); echo "MISS $$step: $$(tail -n 1 $(1)/$$step.log)"; \
 	     else passed=$$((passed+1)); echo "PASS $$step"; fi; \
 	   elif grep -q "^$$step " signoff/pending 2>/dev/null; then listed=$$((listed+1)); \
 	     echo "MISS $$step, listed in signoff/pending: $$(grep "^$$step " signoff/pending)"; \
 	   else failed=$$((failed+1)); echo "FAIL $$step"; fi; \
 	 done; \
-	 echo "sign-off: $$passed passed, $$listed listed misses, $$failed failed"; \
+	 echo "sign-off of $(2): $$passed passed, $$listed listed misses, $$failed failed"; \
 	 [ $$failed = 0 ]
+endef
+
+.PHONY: signoff signoff-a signoff-b insertion targets equivalence-final
+signoff:
+	@status=0; \
+	 $(MAKE) --no-print-directory signoff-a || status=1; \
+	 $(MAKE) --no-print-directory signoff-b || status=1; \
+	 exit $$status
+
+signoff-a:
+	$(MAKE) --no-print-directory gds final check-floorplan
+	$(call signoff_level,$(SIGNOFF_RUN_DIR),$(SIGNOFF_CONFIG),$(SIGNOFF_OWN_TARGETS),,$(SIGNOFF_STEPS))
 
 # CONTINUOUS INTEGRATION
 # Each step is a pass or a fail: the sign-off groups that need only the sources

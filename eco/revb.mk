@@ -33,3 +33,27 @@ revb: $(REVB_DIR)/7_final.gds
 revb-targets: eco/revb_targets.py
 	$(PYTHON_EXE) eco/revb_targets.py --signoff $(REVB_SIGNOFF_DIR) \
 	  --reference $(FINAL_DIR)/6_final.def --revision $(REVB_DIR)/7_final.def
+
+# SIGN-OFF OF REVISION B
+# The sign-off command on revision B's configuration, and our own checks of its final
+# netlist beside it: the proof against the RTL, the scan chains and shift, and the
+# four-state reset. Its port budgets and changed cells are checked once the command has
+# written the constraints as it read them.
+REVB_CONFIG := signoff/beira_voq_revb.toml
+REVB_SIGNOFF_RUN_DIR := build/signoff_run_revb
+REVB_GATE := GATE_NETLIST=$(REVB_DIR)/7_final.v GATE_DIR=build/gate_revb
+REVB_SIGNOFF_STEPS := signoff revb_equivalence revb_scan_chains revb_scan_flush revb_reset_x revb_targets
+REVB_OWN_TARGETS := revb_equivalence=equivalence-revb revb_scan_chains=scan-chains-revb \
+  revb_scan_flush=scan-flush-revb revb_reset_x=reset-x-revb
+REVB_AFTER_TARGETS := revb_targets=revb-targets
+
+.PHONY: equivalence-revb scan-chains-revb scan-flush-revb reset-x-revb
+equivalence-revb: $(REVB_FINAL_ODB)
+	$(call run_equivalence,$(REVB_DIR)/7_final.v)
+
+scan-chains-revb scan-flush-revb reset-x-revb: %-revb: $(REVB_FINAL_ODB)
+	$(MAKE) --no-print-directory $* $(REVB_GATE)
+
+signoff-b:
+	$(MAKE) --no-print-directory revb
+	$(call signoff_level,$(REVB_SIGNOFF_RUN_DIR),$(REVB_CONFIG),$(REVB_OWN_TARGETS),$(REVB_AFTER_TARGETS),$(REVB_SIGNOFF_STEPS))
