@@ -384,6 +384,9 @@ spread: $(FINAL_DIR)/6_final.odb flow/spread.tcl flow/common.tcl flow/settings.t
 # signoff/pending lists under the step's name, or a fail. The command reads the list
 # itself, and records its figures in runs/signoff.csv, which is committed after the run.
 SIGNOFF_RUN_DIR := build/signoff_run
+# make release is make signoff with the command's release bars: its faults that
+# need a layout run too, and an open item fails.
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff floorplan insertion targets scan_chains scan_flush reset_x bad_tags \
   equivalence_final commit_room
 SIGNOFF_OWN_TARGETS := floorplan=check-floorplan insertion=insertion targets=targets \
@@ -394,7 +397,7 @@ SIGNOFF_OWN_TARGETS := floorplan=check-floorplan insertion=insertion targets=tar
 # command, $(4) own steps run after it, $(5) every step in the order of the summary
 define signoff_level
 	@rm -rf $(1) && mkdir -p $(1)
-	@( signoff run $(2) --record -j 6 > $(1)/signoff.log 2>&1; echo $$? > $(1)/signoff.rc ) &
+	@( signoff run $(2) $(SIGNOFF_FLAGS) --record -j 6 > $(1)/signoff.log 2>&1; echo $$? > $(1)/signoff.rc ) &
 	@for pair in $(3); do \
 	   step=$${pair%%=*}; target=$${pair#*=}; \
 	   $(MAKE) --no-print-directory $$target > $(1)/$$step.log 2>&1; echo $$? > $(1)/$$step.rc; \
@@ -419,12 +422,15 @@ define signoff_level
 	 [ $$failed = 0 ]
 endef
 
-.PHONY: signoff signoff-a signoff-b insertion targets equivalence-final
+.PHONY: signoff signoff-a signoff-b release insertion targets equivalence-final
 signoff:
 	@status=0; \
 	 $(MAKE) --no-print-directory signoff-a || status=1; \
 	 $(MAKE) --no-print-directory signoff-b || status=1; \
 	 exit $$status
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 signoff-a:
 	$(MAKE) --no-print-directory gds final check-floorplan

@@ -55,9 +55,10 @@ command's timing is already flat timing of the whole block.
 ## Using the repository
 
 The project needs these installed: the `signoff` command (the project's
-sign-off), OpenROAD-flow-scripts' ASAP7 platform, Verilator, Python 3, make,
-and the synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst). `make model` also needs rumur.
+sign-off), OpenROAD-flow-scripts' ASAP7 platform, OpenSTA, Verilator,
+Python 3 with the KLayout module, make, and the synthesis, layout,
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
+`make model` also needs rumur, and `make prove-commit-room` SymbiYosys.
 
 | Command | What it does |
 |---|---|
@@ -66,9 +67,13 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make synth`, `floorplan`, `place` | The flow stage by stage; each stage reruns only when the content of its inputs changes |
 | `make cts`, `route`, `eco`, `final`, `gds` | Clock tree, routing, the ECO stage on the routed design, the final database with its DEF, IR estimate and pictures, and the GDS |
 | `make model` | The two Murphi protocol models (outside CI) |
-| `make signoff` | Every stage to GDS, the whole sign-off command in both modes (it records runs/signoff.csv), and beside it our own checks: floorplan and scan, insertion, outline and SLVT share, scan shift, four-state reset and the proof of the final netlist |
-| `make views` | The hand-off views in build/views: abstract LEF, netlist, GDS, SDC, and a timing model and SPEF for SS and FF, each corner in a session of its own (specification, Hand-off views) |
-| `make scan-flush`, `reset-x`, `insertion`, `targets` | Our own checks one at a time (tb/gate/README.rst) |
+| `make signoff` | Both revisions in turn. Revision A: every stage to GDS, the whole sign-off command in both modes (it records runs/signoff.csv), and beside it our own checks (floorplan and scan, insertion, outline and SLVT share, scan chains and shift, four-state reset, bad tags in four states, the proof of the final netlist, the proof of the commit tracker's room). Revision B: built from revision A's final database, the sign-off command on its own configuration, the proof of its netlist, its scan chains and shift, the four-state reset, and its own port budgets and changed cells |
+| `make release` | `make signoff` with the sign-off command's release bars on both configurations: the faults of our own checks that need a layout are planted too, and an open item fails |
+| `make revb` | Revision B, the ECO script in eco/ on revision A's final database, into build/revb |
+| `make views` | The hand-off views of each revision in build/views/a and build/views/b: database, DEF, GDS, netlist, abstract LEF, pin order, an SDC for each mode, and a timing model and SPEF for SS and FF, each corner in a session of its own (specification, Hand-off views); `make views-timing` times them |
+| `make scan-flush`, `reset-x`, `bad-tags-gate`, `insertion`, `targets`, `revb-targets` | Our own checks one at a time (tb/gate/README.rst) |
+| `make prove-commit-room` | The k-induction proof that the commit tracker never fills (outside CI, tb/README.rst) |
+| `make spread` | Flow against sign-off slack at every endpoint, after a sign-off run (specification, Repair margins) |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt by make.
 
@@ -76,6 +81,7 @@ and the synthesis, layout, simulation and equivalence tools named in
 
 - [doc/specification.rst](doc/specification.rst): the block specification, with floorplan, clocking and derived budgets
 - [doc/interface.rst](doc/interface.rst): ports, registers, formats and reset behaviour, written to verify from
+- [doc/integration.rst](doc/integration.rst): what a top level needs to place, power, clock, time and test the block
 - [doc/design_review.rst](doc/design_review.rst): the review table
 - [doc/protocol_models.rst](doc/protocol_models.rst): the Murphi models and what they found
 - [tb/README.rst](tb/README.rst): the testbench and its runs
