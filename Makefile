@@ -384,9 +384,11 @@ spread: $(FINAL_DIR)/6_final.odb flow/spread.tcl flow/common.tcl flow/settings.t
 # signoff/pending lists under the step's name, or a fail. The command reads the list
 # itself, and records its figures in runs/signoff.csv, which is committed after the run.
 SIGNOFF_RUN_DIR := build/signoff_run
-# make release is make signoff with the command's release bars: its faults that
-# need a layout run too, and an open item fails.
-SIGNOFF_FLAGS ?=
+# make signoff records its figures in runs/signoff.csv. make release is make signoff
+# with the command's release bars instead: its faults that need a layout run too, an
+# open item fails, and the figures must agree with the committed record, so it follows
+# a make signoff whose record has been committed.
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_STEPS := signoff floorplan insertion targets scan_chains scan_flush reset_x bad_tags \
   equivalence_final commit_room
 SIGNOFF_OWN_TARGETS := floorplan=check-floorplan insertion=insertion targets=targets \
@@ -397,7 +399,7 @@ SIGNOFF_OWN_TARGETS := floorplan=check-floorplan insertion=insertion targets=tar
 # command, $(4) own steps run after it, $(5) every step in the order of the summary
 define signoff_level
 	@rm -rf $(1) && mkdir -p $(1)
-	@( signoff run $(2) $(SIGNOFF_FLAGS) --record -j 6 > $(1)/signoff.log 2>&1; echo $$? > $(1)/signoff.rc ) &
+	@( signoff run $(2) $(SIGNOFF_FLAGS) -j 6 > $(1)/signoff.log 2>&1; echo $$? > $(1)/signoff.rc ) &
 	@for pair in $(3); do \
 	   step=$${pair%%=*}; target=$${pair#*=}; \
 	   $(MAKE) --no-print-directory $$target > $(1)/$$step.log 2>&1; echo $$? > $(1)/$$step.rc; \

@@ -27,6 +27,17 @@ $(REVB_DIR)/7_final.gds: $(REVB_FINAL_ODB) flow/gds.py
 
 revb: $(REVB_DIR)/7_final.gds
 
+# INSERTION OF REVISION B
+# Revision A's check on revision B's final database and constraints: the ECO keeps the
+# tree's cells, but the rerouted nets and resized cells near it can move its delay.
+$(REVB_DIR)/insertion.ok: $(REVB_FINAL_ODB) flow/insertion.tcl flow/common.tcl flow/settings.tcl $(REVB_SDC)
+	$(call run_layout,flow/insertion.tcl,$(REVB_DIR)/insertion.log,SDC_FILE=$(REVB_SDC) INSERTION_EXTRACTED=1 \
+	  INSERTION_ODB=$(REVB_FINAL_ODB) STAGE_DIR=$(REVB_DIR))
+	grep "^insertion" $(REVB_DIR)/insertion.log | tee $@
+
+.PHONY: insertion-revb
+insertion-revb: $(REVB_DIR)/insertion.ok
+
 # TARGETS OF REVISION B
 # The port budgets as the sign-off command read them in each mode, and the cells
 # changed against revision A. Run after the sign-off command on revision B.
@@ -35,15 +46,15 @@ revb-targets: eco/revb_targets.py
 	  --reference $(FINAL_DIR)/6_final.def --revision $(REVB_DIR)/7_final.def
 
 # SIGN-OFF OF REVISION B
-# The sign-off command on revision B's configuration, and our own checks of its final
-# netlist beside it: the proof against the RTL, the scan chains and shift, and the
-# four-state reset. Its port budgets and changed cells are checked once the command has
-# written the constraints as it read them.
+# The sign-off command on revision B's configuration, and our own checks beside it: the
+# insertion delays, and of its final netlist the proof against the RTL, the scan chains
+# and shift, and the four-state reset. Its port budgets and changed cells are checked
+# once the command has written the constraints as it read them.
 REVB_CONFIG := signoff/beira_voq_revb.toml
 REVB_SIGNOFF_RUN_DIR := build/signoff_run_revb
 REVB_GATE := GATE_NETLIST=$(REVB_DIR)/7_final.v GATE_DIR=build/gate_revb
-REVB_SIGNOFF_STEPS := signoff revb_equivalence revb_scan_chains revb_scan_flush revb_reset_x revb_targets
-REVB_OWN_TARGETS := revb_equivalence=equivalence-revb revb_scan_chains=scan-chains-revb \
+REVB_SIGNOFF_STEPS := signoff revb_insertion revb_equivalence revb_scan_chains revb_scan_flush revb_reset_x revb_targets
+REVB_OWN_TARGETS := revb_insertion=insertion-revb revb_equivalence=equivalence-revb revb_scan_chains=scan-chains-revb \
   revb_scan_flush=scan-flush-revb revb_reset_x=reset-x-revb
 REVB_AFTER_TARGETS := revb_targets=revb-targets
 
