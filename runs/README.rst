@@ -240,3 +240,91 @@ fill and decap cells. Each run's record is beside this file.
      - \-
      - \-
      - 75,714
+   * - 24
+     - bf414ea, e462ef6
+     - 48
+     - final, sign-off slack, electrical, parasitics and clocks; both netlists proved under free unknowns
+     - +33.5 (sign-off +54.5)
+     - 0
+     - +10.8 (sign-off +10.4)
+     - 0
+     - \-
+     - \-
+     - 74,140
+   * - 25
+     - bf414ea, 08cd150
+     - 48
+     - whole make signoff, stopped at sign-off: the die had grown to 311.364 um (targets, goals) and the lock copy outside the repository was old
+     - +33.5
+     - 0
+     - +10.8
+     - 0
+     - \-
+     - \-
+     - 74,140
+   * - 26
+     - bf414ea, d093022
+     - 48
+     - whole make signoff, revision A: SIGNOFF PASS and every own check; revision B's part cut off with the session
+     - +60.8 (sign-off +76.6)
+     - 0
+     - +8.3 (sign-off +5.4)
+     - 0
+     - 0
+     - 12,449
+     - 74,926
+   * - 27
+     - bf414ea, a17ac51
+     - 48
+     - make release from a clean clone: flow and own checks passed, the sign-off command refused --release with --record
+     - +60.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 12,449
+     - 74,926
+   * - 28
+     - bf414ea, 9bfecd9
+     - 48
+     - whole make signoff from a clean clone: revision A SIGNOFF PASS and every own check; revision B built, its sign-off cut off with the machine after 22 checks had passed; build folder and record lost with the cache
+     - A +60.8 (sign-off +76.6); B +45.8
+     - 0
+     - A +8.3 (sign-off +5.4); B +8.3
+     - 0
+     - 0
+     - 12,449
+     - 74,926
+   * - 29
+     - bf414ea, 9bfecd9
+     - 48
+     - hand-off views of both revisions of run 28, flat block and models timed; revision A's models miss the 5 ps bar on ``in_voq[1]`` hold
+     - +61.4 (views, revision A)
+     - 0
+     - +8.3 (views, revision A)
+     - \-
+     - \-
+     - \-
+     - 74,926
+   * - 30
+     - bf414ea, 9bfecd9
+     - 48
+     - run 28 repeated: whole make signoff from a clean clone, both revisions; SIGNOFF PASS on both configurations and every own check; revision A the same as run 28 to the last printed digit
+     - A +60.8 (sign-off +76.6); B +45.8 (sign-off +30.9)
+     - 0
+     - A +8.3 (sign-off +5.4); B +8.3 (sign-off +5.4)
+     - 0
+     - 0
+     - 12,449
+     - 74,926
+   * - 31
+     - bf414ea, 9bfecd9
+     - 48
+     - hand-off views of both revisions of run 30, flat block and models timed against run 30's sign-off; the models miss the 5 ps bar on ``in_voq[1]`` hold in both revisions
+     - +61.4 (views, revision A)
+     - 0
+     - +8.3 (views, revision A)
+     - \-
+     - \-
+     - \-
+     - 74,926
