@@ -2,7 +2,7 @@ Beira-VOQ integration
 =====================
 
 Beira-VOQ is one hard block, ``beira_voq``, of 311.31 x 259.74 um on ASAP7,
-with twelve fakeram macros and about 75,700 placed cells. It takes packets on
+with twelve fakeram macros and 74,926 placed cells (run 30). It takes packets on
 the west edge, sends cells on the east edge, trades credit with the fabric
 scheduler near its north-east corner, and has its clock, reset, test and
 AXI4-Lite pins in a 20 um window on the south edge. This note gives what a
@@ -10,20 +10,21 @@ top needs to place, power, clock, time and test the block. The ports and
 their behaviour are in the Beira-VOQ interface specification, and the
 internal design in the Beira-VOQ specification.
 
-There are two revisions. Revision A is the layout of run 18, which passed
-the whole sign-off. Revision B is an ECO on revision A's database that moves
-the 25 request and grant pins to the north edge and takes larger budgets on
-the ingress and credit ports (specification, Revision B). Its first layout
-is run 22. Every figure below names the run that it comes from. Run 23 built
-the hand-off views of both layouts and timed them.
+There are two revisions, both signed off in run 30 (``make signoff`` at
+9bfecd9). Revision A is the block as ``make`` builds it. Revision B is an
+ECO on revision A's routed database that moves the 25 request and grant pins
+to the north edge and meets tighter budgets on the ingress and credit ports
+(specification, Revision B). Run 31 built the hand-off views of both
+layouts of run 30 and timed them. Every figure below names the run that it
+comes from.
 
 Views
 -----
 
 ``make views`` writes each revision's views into a folder of its own,
-``build/views/a`` and ``build/views/b``, from the final database. Revision B
-is built only where its make rules are present. Each corner comes from a
-layout session of its own with only that corner's libraries loaded.
+``build/views/a`` and ``build/views/b``, from the final database. Each
+corner comes from a layout session of its own with only that corner's
+libraries loaded.
 
 ======================== ======= ================================================
 File                     Corner  Contents
@@ -65,7 +66,7 @@ layer and the centre of its shape along the edge in um, from the south end of
 the west and east edges and from the west end of the north and south edges.
 It is written from the database, so it is the order of record.
 
-Revision A (run 23 on run 18's layout):
+Revision A (run 31 on run 30's layout):
 
 ====== ===== ===== ================================================== ===================
 Edge   Layer Pins  Order                                              Position (um)
@@ -91,17 +92,19 @@ taken from ``beira_voq.pins``. The pins that a top routes with care sit at:
 ================= ========= ========
 Pin               Direction x (um)
 ================= ========= ========
-``rst_n``         input     156.396
-``scan_en``       input     158.796
-``s_axi_aresetn`` input     161.292
-``s_axi_aclk``    output    164.844
-``clk``           input     168.108
+``scan_en``       input     156.396
+``clk``           input     160.140
+``s_axi_aresetn`` input     162.060
+``rst_n``         input     162.924
 ``scan_mode``     input     171.084
+``s_axi_aclk``    output    171.276
 ``scan_in[15:0]`` input     172.908 to 174.348
 ================= ========= ========
 
-Note that ``clk`` is 12.5 um east of the centre of the south edge, not at the
-window's west end as the specification's Pins section plans.
+Note that ``clk`` is 4.5 um east of the centre of the south edge, not at the
+window's west end as the specification's Pins section first planned. The
+same pins of run 18's layout stood elsewhere in the window, so a top must
+take the positions from the pin order file of the views that it uses.
 
 Revision B keeps every pin of revision A except the 25 request and grant
 pins, which leave the east edge (585 pins remain, ending at
@@ -110,8 +113,11 @@ places them on M5 from west to east in this order: ``req_valid``,
 ``req_ready``, ``req_data[0]`` to ``req_data[15]``, ``gnt_valid``,
 ``gnt_voq[0]`` to ``gnt_voq[5]``. They are spread evenly from the halo of
 the descriptor macro to 2 um short of the east edge, each on the free track
-nearest its even place. In run 22 that gave x 277.596 um for ``req_valid`` to
-309.276 um for ``gnt_voq[5]``, and run 23's pin order of that layout agrees.
+nearest its even place. In run 30 that gave x 277.596 um for ``req_valid``,
+278.940 um for ``req_ready``, 280.236 to 300.060 um for ``req_data``,
+301.356 um for ``gnt_valid`` and 302.700 to 309.276 um for ``gnt_voq``, as
+run 31's pin order of that layout reads. Every other pin of revision B's pin
+order equals revision A's.
 
 Power
 -----
@@ -126,11 +132,12 @@ to the M5 and M6 straps, the M1 rails and the macros' M4 stripes
 
 The static IR limit is 2% of the supply on each rail, counted at the
 devices, so the drop in the block's grid and the drop in the top's grid up to
-the block's pins add. Run 18 read 0.97% (6.8 mV) in the block, with ideal
-supplies at the 15 shapes of each rail and the macro powers of the
-specification's Memories section. That leaves the top 1.03% of the supply on
-each rail at the block's pins. The macro powers are estimates, so the
-block's share is one as well.
+the block's pins add. Run 30's sign-off read 0.97% (6.79 mV) on VDD and
+0.91% (6.40 mV) on VSS in revision A, at the link macro, with ideal supplies
+at the 15 shapes of each rail and the macro powers of the specification's
+Memories section; revision B read the same, 0.97% and 0.91% (run 30). That leaves the top 1.03% of the
+supply on VDD and 1.09% on VSS at the block's pins. The macro powers are
+estimates, so the block's share is one as well.
 
 Clocks
 ------
@@ -145,26 +152,27 @@ during either reset. Both edges of ``s_axi_aclk`` follow rising edges of
 two clocks, so the top needs no exception between them.
 
 The top must balance its ``clk`` tree against the block's insertion delay.
-The figures of record are the insertion check of run 18, on the extracted
-tree at SS. The models give their own clock tree path on ``clk``, and the
-flat timing of run 23 gives the arrival of ``s_axi_aclk`` at its pin, counted
-from the ``clk`` edge at the top port with the driver of the constraints.
+The figures of record are the insertion checks of run 30 (``make insertion``
+and ``make insertion-revb``), on the extracted tree at SS: the latest
+arrival at any register or macro clock pin, counted from the ``clk`` pin.
+The models give their own clock tree path on ``clk``, and the flat timing
+of run 31 gives the arrival of ``s_axi_aclk`` at its pin, counted from the
+``clk`` edge at the top port with the driver of the constraints.
 
-======================================= ============= ============= ===============
-Figure                                  SS            FF            Run
-======================================= ============= ============= ===============
-Insertion, ``clk``                      335.1 ps      \-            18
-Insertion, ``clk_axi``                  208.5 ps      \-            18
-Clock tree path of the models, ``clk``  318.2 ps      209.1 ps      23
-``s_axi_aclk`` at its pin, early, late  200.8, 234.8  99.9, 115.8   23
-Revision B, models' clock tree path     318.2 ps      209.1 ps      23
-Revision B, ``s_axi_aclk`` at its pin   200.8, 234.8  99.9, 115.8   23
-Revision B, insertion                   to be filled  \-            revision B's run
-======================================= ============= ============= ===============
+========================================= ============= ============= =====
+Figure                                    SS            FF            Run
+========================================= ============= ============= =====
+Insertion, ``clk``, A and B               320.2 ps      \-            30
+Insertion, ``clk_axi``, A and B           204.9 ps      \-            30
+Mean arrival at the ``clk`` registers     304.9 ps      \-            30
+Clock tree path of the models, A and B    301.6 ps      195.6 ps      31
+``s_axi_aclk`` at its pin, A, early, late 195.7, 229.2  97.9, 113.6   31
+``s_axi_aclk`` at its pin, B, early, late 195.7, 229.2  97.9, 113.6   31
+========================================= ============= ============= =====
 
-The first rows are revision A's. Revision B keeps revision A's clock-tree
-cells where they are (specification, Revision B), and its models and flat
-timing read the same figures, but its insertion check has not been run.
+Revision B keeps revision A's clock-tree cells where they are
+(specification, Revision B), and its insertion check reads the same figures
+to 0.1 ps.
 
 In scan shift, ``scan_mode`` selects ``clk`` itself for ``clk_axi``, and
 ``s_axi_aclk`` follows ``clk`` at 10 ns.
@@ -189,8 +197,8 @@ each revision. They count from the mean clock arrival at the block's
 registers, and the AXI ports from ``s_axi_aclk`` at its pin. In the SDC
 views each budget on ``clk`` names the register that stood nearest that mean
 at SS, and the same register serves both corners. Its clock arrives at
-these times after the ``clk`` edge at the top port (early and late, ps, run
-23):
+these times after the ``clk`` edge at the top port (early and late, ps,
+run 31, the flat block in OpenSTA):
 
 .. list-table::
    :header-rows: 1
@@ -201,22 +209,21 @@ these times after the ``clk`` edge at the top port (early and late, ps, run
      - SS
      - FF
    * - A
-     - ``u_store/u_bank3/u_fifo/g_entry[0].entry_data[315]``
-     - 285.6, 338.1
-     - 182.8, 215.1
+     - ``u_store/u_bank1/u_fifo/g_entry[1].entry_data[301]``
+     - 271.2, 319.8
+     - 170.9, 200.4
    * - B
-     - ``u_store/u_egress/eg_data[464]``
-     - 286.5, 337.3
-     - 184.1, 214.8
+     - the same register
+     - 271.2, 319.8
+     - 170.9, 200.4
 
 A top times the block in one of two ways.
 
 - Flat, with the netlist, the SPEF of the corner and the functional SDC. On
-  revision A, run 23 read SS setup +66.7 ps and FF hold +10.3 ps in OpenSTA,
-  where the sign-off read +73.0 ps and +9.5 ps on its own extraction. The
-  constraints need propagated clocks, which they set, and the port drivers,
-  which they hold. Without the drivers the worst input hold at FF falls to
-  +2.3 ps.
+  revision A, run 31 read SS setup +61.4 ps and FF hold +8.3 ps in OpenSTA
+  (worst of the block), where the sign-off of run 30 read +76.6 ps and
+  +5.4 ps on its own extraction. The constraints need propagated clocks,
+  which they set, and the port drivers, which they hold.
 - With the timing models, as one cell. The budgets then move to the ``clk``
   pin: the late or early arrival above is added to each input budget and
   taken off each output budget, and ``s_axi_aclk`` becomes a clock of the top
@@ -225,19 +232,20 @@ A top times the block in one of two ways.
   from ``s_axi_aclk`` to ``clk`` (setup, at the end) and from ``clk`` to
   ``s_axi_aclk`` (setup, at the start), with hold at one. The models'
   clock-to-output arcs leave out the design's 5% derate, so the top derates
-  the block's cell delays by 0.95 early and 1.05 late. Without it, every
-  output read 22 to 35 ps more slack at SS than the flat block, in setup and
-  hold alike.
+  the block's cell delays by 0.95 early and 1.05 late.
 
 Time each corner in a session of its own. With SS and FF loaded as two
-corners of one OpenSTA session, the FF hold of the AXI inputs read -58.2 ps,
-because the divider flop on the ``clk_axi`` path took its SS delay.
+corners of one OpenSTA session, the fast corner takes slow delays on part
+of the clock path and hides hold misses (run 23 read the AXI inputs' FF hold
+at -58.2 ps that way).
 
-Run 23 timed the models of each revision in this way and compared them port
-by port with the flat block and with the sign-off of the same layout. Worst
-slack of each group in ps, functional mode.
+Run 31 timed the models of each revision in this way (``make
+views-timing``) and compared them port by port with the flat block and with
+the sign-off of the same layout (run 30). Worst slack of each group in ps,
+functional mode; the tables are printed by ``scripts/port_table.py`` from the
+comparison lines of the timing logs.
 
-Revision A (run 18's layout and sign-off):
+Revision A:
 
 .. list-table::
    :header-rows: 1
@@ -251,77 +259,84 @@ Revision A (run 18's layout and sign-off):
      - FF hold, flat
      - FF hold, sign-off
    * - ``in_data``
-     - +153.5
-     - +152.8
-     - +142.5
-     - +16.6
-     - +16.4
-     - +15.0
+     - +162.7
+     - +162.1
+     - +164.5
+     - +14.4
+     - +14.4
+     - +10.3
    * - ``in_valid``
-     - +135.0
-     - +134.1
-     - +138.0
-     - +23.7
-     - +23.5
-     - +25.1
-   * - other ``in_*`` inputs
+     - +161.4
+     - +160.8
+     - +159.6
+     - +26.6
+     - +26.7
+     - +24.4
+   * - ``in_voq``
+     - +224.9
+     - +224.5
+     - +226.6
+     - +21.5
+     - +19.3
+     - +17.0
+   * - ``in_sop``, ``in_eop``, ``in_empty``
      - +205.5
      - +204.8
-     - +214.1
-     - +19.6
-     - +17.1
-     - +13.8
-   * - ``in_ready``
-     - +183.8
-     - +184.1
-     - +185.3
-     - +129.8
-     - +129.7
-     - +129.2
-   * - ``eg_*``
-     - +146.5
-     - +146.6
-     - +142.8
-     - +51.2
-     - +51.1
-     - +51.3
-   * - ``req_ready``, ``gnt_*``
-     - +195.6
-     - +195.1
-     - +200.4
-     - +20.3
-     - +20.1
+     - +220.9
      - +17.8
+     - +15.9
+     - +14.1
+   * - ``in_ready``
+     - +214.0
+     - +214.1
+     - +216.7
+     - +101.2
+     - +100.8
+     - +101.9
+   * - ``eg_*``
+     - +167.9
+     - +167.9
+     - +168.1
+     - +52.8
+     - +52.4
+     - +53.5
+   * - ``req_ready``, ``gnt_*``
+     - +177.0
+     - +176.6
+     - +182.0
+     - +25.5
+     - +25.3
+     - +23.0
    * - ``req_valid``, ``req_data``
-     - +194.7
-     - +194.9
-     - +204.7
-     - +83.0
-     - +83.0
-     - +84.3
+     - +217.3
+     - +217.4
+     - +221.1
+     - +75.8
+     - +75.4
+     - +77.2
    * - ``s_axi_*`` inputs
-     - +505.1
-     - +527.3
-     - +546.7
-     - +18.6
-     - +29.1
-     - +28.9
+     - +537.6
+     - +559.4
+     - +568.5
+     - +10.4
+     - +20.7
+     - +20.2
    * - ``s_axi_*`` outputs
-     - +670.9
-     - +693.8
-     - +695.3
-     - +31.4
-     - +41.6
-     - +41.1
+     - +646.7
+     - +669.4
+     - +673.4
+     - +33.9
+     - +43.9
+     - +43.1
    * - ``scan_in``, ``scan_out``
-     - +98.9
-     - +98.8
-     - +107.3
-     - +18.6
-     - +18.5
-     - +19.5
+     - +103.6
+     - +103.4
+     - +115.5
+     - +21.4
+     - +21.3
+     - +20.9
 
-Revision B (run 22's layout and sign-off):
+Revision B:
 
 .. list-table::
    :header-rows: 1
@@ -335,92 +350,115 @@ Revision B (run 22's layout and sign-off):
      - FF hold, flat
      - FF hold, sign-off
    * - ``in_data``
-     - +65.3
-     - +64.7
-     - +52.9
-     - +17.9
-     - +17.7
-     - +13.6
+     - +73.7
+     - +73.1
+     - +73.2
+     - +14.4
+     - +14.4
+     - +10.3
    * - ``in_valid``
-     - +46.8
-     - +46.0
-     - +48.4
-     - +25.0
-     - +24.8
-     - +23.8
-   * - other ``in_*`` inputs
-     - +117.3
-     - +116.6
-     - +124.4
-     - +20.9
-     - +18.4
-     - +12.4
+     - +72.4
+     - +71.8
+     - +68.3
+     - +26.6
+     - +26.7
+     - +24.4
+   * - ``in_voq``
+     - +135.9
+     - +135.5
+     - +135.4
+     - +21.5
+     - +19.3
+     - +17.0
+   * - ``in_sop``, ``in_eop``, ``in_empty``
+     - +116.5
+     - +115.8
+     - +129.6
+     - +17.8
+     - +15.9
+     - +14.1
    * - ``in_ready``
-     - +183.0
-     - +183.2
-     - +186.0
-     - +128.5
-     - +128.4
-     - +130.6
+     - +214.0
+     - +214.1
+     - +219.0
+     - +101.2
+     - +100.8
+     - +101.9
    * - ``eg_*``
-     - +145.7
-     - +145.7
-     - +143.4
-     - +49.9
-     - +49.8
-     - +52.6
+     - +168.0
+     - +168.0
+     - +170.4
+     - +52.8
+     - +52.4
+     - +53.5
    * - ``req_ready``, ``gnt_*``
-     - +91.1
-     - +90.5
-     - +94.9
-     - +31.1
+     - +42.2
+     - +41.9
      - +30.9
-     - +27.0
+     - +32.5
+     - +32.5
+     - +30.7
    * - ``req_valid``, ``req_data``
-     - +62.1
-     - +62.2
-     - +75.8
-     - +83.0
-     - +83.1
-     - +87.1
+     - +87.5
+     - +87.6
+     - +95.4
+     - +79.5
+     - +79.1
+     - +79.4
    * - ``s_axi_*`` inputs
-     - +505.1
-     - +527.3
-     - +546.7
-     - +18.6
-     - +29.1
-     - +28.9
+     - +537.6
+     - +559.4
+     - +568.5
+     - +10.4
+     - +20.7
+     - +20.2
    * - ``s_axi_*`` outputs
-     - +670.9
-     - +693.8
-     - +695.3
-     - +31.4
-     - +41.6
-     - +41.1
+     - +646.7
+     - +669.4
+     - +673.4
+     - +33.9
+     - +43.9
+     - +43.1
    * - ``scan_in``, ``scan_out``
-     - +98.1
-     - +98.0
-     - +108.0
-     - +19.9
-     - +19.8
-     - +18.1
+     - +103.6
+     - +103.4
+     - +113.2
+     - +21.4
+     - +21.3
+     - +20.9
 
-On both revisions the models stay within 3.5 ps of the flat block on every
-``clk`` port. The AXI ports read 22 to 26 ps (SS) and 10 to 12 ps (FF) less
-on the models, because the clock path that ``s_axi_aclk`` shares with
-``clk_axi`` earns no reconvergence credit once it is cut at the pin. The
-flat block differs from the sign-off by up to 25 ps at a port at SS and
-10 ps at FF, because the sign-off extracts with its own settings and picks
-its reference register per corner. The top's margins should cover that
-spread.
+On every ``clk`` port but one the models stay within 3.0 ps of the flat
+block, in both revisions. The exception is ``in_voq[1]``: its port net runs
+86 um from the pin to its first inverter, with 1.23 kOhm and 17.6 fF
+of wire, and the model carries that wire only as 18.2 fF of pin
+capacitance. Its hold reads 75.5 ps on the models at SS against 69.2 ps
+flat and 65.9 ps at sign-off, and 24.6 ps at FF against 19.3 ps and
+17.0 ps; ``make views-timing`` fails on it, since it allows the models 5 ps
+over the flat block. The flat figure itself depends on how the timer
+reduces that net: a probe in run 31 read the same path at SS with
+OpenSTA's delay calculators as 69.2 ps (dmp_ceff_elmore, the default),
+75.0 ps (arnoldi) and 76.3 ps (dmp_ceff_two_pole), and at FF as 19.3,
+18.3 and 23.2 ps. A top that times the block with the models should take
+10 ps off the hold slack of ``in_voq[1]``, which leaves it above +7 ps at
+FF, or time that pin flat.
+
+The AXI ports read 22 to 28 ps (SS) and 10 to 13 ps (FF) less on the
+models, because the clock path that ``s_axi_aclk`` shares with ``clk_axi``
+earns no reconvergence credit once it is cut at the pin; that errs on the
+safe side. The models and the flat block differ from the sign-off by up to 18.4 ps at a port
+at SS and 10.1 ps at FF, because the sign-off extracts with its own settings
+and picks its reference register per corner. The top's margins should cover
+that spread.
 
 Test
 ----
 
 Scan is full mux-D in 16 chains, from ``scan_in[k]`` to ``scan_out[k]``.
-Run 18 stitched 19,778 flops, 1,236 or 1,237 a chain. The reset
-synchronizers and the clock divider are outside the chains, and lockup
-latches join the ``clk`` and ``clk_axi`` parts of a chain.
+Run 30 stitched 19,778 flops, 1,236 or 1,237 a chain, in both revisions,
+with ``scan_en`` on the test enable of all 179 clock gates. The reset
+synchronizers and the clock divider are outside the chains. A lockup latch
+joins the ``clk`` and ``clk_axi`` parts where a chain crosses between them;
+run 30's chains need one (``scan_lockup_7``).
 
 ================ ===== ===================================================
 Pin              Width Function
@@ -445,11 +483,12 @@ SS and FF. Every figure that passes through a macro is therefore an
 estimate, with 10% of derate on the macros' own delays in place of real
 corners:
 
-- the models' minimum period (823.0 ps at SS and 493.8 ps at FF, run 23) and
+- the models' minimum period (828.2 ps at SS and 485.4 ps at FF in both
+  revisions, run 31) and
   every register-to-register slack inside the block,
 - the block's share of the IR limit, which rests on the specification's
   macro powers,
-- the sign-off's power figure (110.88 mW, run 18).
+- the sign-off's power figure (109.4 mW in both revisions, run 30).
 
 The port figures do not pass through a macro, since every input meets a flop
 first and every output leaves a flop. Insertion delays, pin positions and
