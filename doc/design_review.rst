@@ -73,8 +73,9 @@ specification, the models and the RTL were written.
        460 to 550 ps of insertion against 420.
      - The divider sits by the ``clk`` pin and is clocked from the trunk's
        root, outside the balancing.
-     - insertion script ``flow/insertion.tcl``: in runs 15 and 18, ``clk_axi``
-       208.5 ps and ``clk`` 335.1 ps at SS on the extracted final database
+     - insertion script ``flow/insertion.tcl``: in run 30, ``clk_axi``
+       204.9 ps and ``clk`` 320.2 ps at SS on the extracted final database of
+       both revisions
    * - R8
      - high
      - ``s_axi_rready`` high with ``rvalid``. With every input registered,
@@ -90,7 +91,7 @@ specification, the models and the RTL were written.
      - Only the read register and hold buffers stay in the channel. The FIFOs
        sit in the middle band at the channel mouths.
      - channel keep-out check of ``flow/check_floorplan.tcl`` (each channel
-       holds its 513 read register cells alone, runs 15 and 18). The read registers'
+       holds its 513 read register cells alone, run 30). The read registers'
        long output wires broke the slew limit at 27 pins in run 12, which the
        ECO stage mends (run 14)
    * - R10
@@ -99,8 +100,7 @@ specification, the models and the RTL were written.
        its M6 tracks.
      - Bank 0's read data is ORed into bank 1's at bank 1's slice, and bank
        2's into bank 3's.
-     - global-route congestion map of runs 12 and 18, which are the same
-       (doc/images/congestion.png):
+     - global-route congestion map of run 30 (doc/images/congestion.png):
        no overflow. The gcell edges over the capacity less its 30%
        adjustment gather along the middle band's edges beside the macro
        rows and between x 200 and 240 um, where the read data meets; all of
@@ -203,7 +203,10 @@ specification, the models and the RTL were written.
      - None: the data pins go straight to the skid flops, and the three gates
        fit revision B's 445 ps input budget with most of the other 444 ps to
        spare.
-     - port timing of both revisions (revision A placed, run 02)
+     - port timing of both revisions (revision A placed, run 02). At sign-off
+       in run 30, ``in_valid`` reads +159.6 ps at SS in revision A and
+       +68.3 ps in revision B, the third least port slack there after
+       ``gnt_voq[2]`` and ``gnt_voq[1]``, not most of 444 ps
    * - O8
      - medium
      - own: both resets from power-up at their minimum lengths. The core runs
@@ -211,7 +214,12 @@ specification, the models and the RTL were written.
        request timers compare against are cleared only at edge 6 or 7. In the
        four-state simulation of the netlist both timers go unknown and stay
        so, and ``req_valid`` and ``in_ready`` follow.
-     - The interface specification asks for ``rst_n`` to stay low from
-       power-up for the AXI reset's 8 cycles of ``clk``. In silicon the
-       timers clear through their own compares, so no RTL change was made.
-     - four-state reset check ``make reset-x``, RTL and final netlist
+     - The interface specification now gives one minimum for each reset that
+       holds in every case, power-up included: 6 cycles of ``clk`` for
+       ``rst_n`` and 4 of ``s_axi_aclk`` for ``s_axi_aresetn``. No RTL change
+       was made. With ``rst_n`` at 5 cycles the netlist run fails with
+       ``req_valid`` unknown in one divider phase.
+     - four-state reset check ``make reset-x`` (RTL and final netlist, both
+       resets at exactly their minimums, alone and together, from unknown and
+       drawn starts), bench ``reset_axi_transfer`` with its reset-length
+       sweep, run 30 on both revisions

@@ -1288,9 +1288,10 @@ technology LEF.
   40 um of both.
 - The south window is the tightest. Its 150 pins at a spacing of two tracks
   (0.096 um) take 14.4 um of the 20 um and leave the M5 straps their tracks.
-  The pins follow in the order of the pin script, and ``clk`` lands at
-  x = 168.1 um, 12.5 um east of the centre of the south edge (run 18), not at
-  the window's west end as first planned.
+  The placer orders the pins inside the window, and ``clk`` lands at
+  x = 160.1 um, 4.5 um east of the centre of the south edge in run 30
+  (168.1 um in run 18), not at the window's west end as first planned. The
+  pin order file of the hand-off views is the order of record.
 
 Power grid
 ~~~~~~~~~~
@@ -1397,8 +1398,8 @@ Revision B is a script on revision A's routed database. It moves the 25
 request and grant pins to the north edge above the east column and meets
 445 ps on them and on the ingress inputs. Clock-tree cells, macros, the
 outline and every other pin stay where they are, and at most 4% of the
-standard-cell instances (about 2,000) may be added, resized, Vt-swapped or
-moved.
+standard-cell instances (about 3,000 of revision A's 74,926) may be added,
+resized, Vt-swapped or moved.
 
 - Revision A already places the request and grant logic in the north-east
   corner, within about 40 um of both pin sites. The change is pins, their
@@ -1409,6 +1410,18 @@ moved.
   load enable, with about 111 ps of slack (estimate).
 - Revision B must prove equivalent to the same RTL and sign off under its own
   configuration (``signoff/beira_voq_revb.toml``) with its own limits.
+
+The estimates above were written before revision B was built. Run 30
+measured them at sign-off:
+
+- The ECO moved 25 cells, the buffers of the 25 pins, and added, resized
+  or swapped none (0.03% of 74,926).
+- The ingress inputs lost 91 ps each to the tighter budget and nothing
+  else: ``in_data`` reads +73.2 ps and ``in_valid`` +68.3 ps at SS.
+- The tightest revision B path is ``gnt_voq[2]`` into the dequeue's grant
+  register, +30.9 ps at SS: its input buffer, an HB1xp67, now drives the
+  wire from the north pin with a 231 ps edge. ``req_ready`` reads
+  +119.9 ps.
 
 Test
 ----
