@@ -720,3 +720,19 @@ revision A's (271.2 and 319.8 ps at SS, 170.9 and 200.4 ps at FF), the flat
 block reads SS setup +41.9 ps and FF hold +8.3 ps, and the request and
 grant ports stay within 0.8 ps of the flat block on the models.
 
+Run 32: the release bars on revision A
+--------------------------------------
+
+``make signoff-a SIGNOFF_FLAGS=--release`` ran in a clean clone at fd24f8a
+(with run 30's runs/signoff.csv) with an empty build folder and an empty
+HOME, from 09:23 UTC. The flow rebuilt every stage to GDS, and our own
+checks passed beside the sign-off command:
+
+.. code-block:: text
+
+   PASS  faults       7 of 7 items passed, 506 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS beira_voq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Revision B's release run was not made in this session.
+

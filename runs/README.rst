@@ -328,3 +328,14 @@ fill and decap cells. Each run's record is beside this file.
      - \-
      - \-
      - 74,926
+   * - 32
+     - bf414ea, fd24f8a
+     - 48
+     - revision A with the release bars from a clean clone: SIGNOFF PASS, 30 passed, faults 7 of 7, record 20 of 20, every own check
+     - +60.8 (sign-off +76.6)
+     - 0
+     - +8.3 (sign-off +5.4)
+     - 0
+     - 0
+     - 12,449
+     - 74,926

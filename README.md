@@ -20,8 +20,9 @@ map of its global route is doc/images/congestion.png. Both are of run 30
 signoff` from a clean checkout at 9bfecd9 with an empty build folder
 (run 30) rebuilt every stage to GDS, built revision B from revision A's
 final database, and ended in SIGNOFF PASS for both configurations, with
-every check of our own passing beside them. The release runs, which add
-the sign-off command's release bars, have not been completed. The RTL is
+every check of our own passing beside them. Run 32 passed the release bars on revision A
+(`make signoff-a SIGNOFF_FLAGS=--release` at fd24f8a); revision B's
+release run has not been made. The RTL is
 frozen with the die fixed at 311.31 x 259.74 um (80,860 um²), as the
 specification's RTL freeze section states. What stays open is listed below.
 
@@ -57,7 +58,7 @@ figure is from run 30 at 9bfecd9 unless the source says otherwise.
 | No unknown control output after reset | four-state simulation | none, RTL and final netlist, both resets at their minimums | none, final netlist | `make reset-x` |
 | Tags 48 to 63 | dropped and counted, no unknown | 68 bad first beats, 129 dropped grants, no unknown output (final netlist) | same netlist logic (proved) | `make bad-tags-gate` |
 | Placed cells | about 50,000 estimated, corrected to about 76,000 (specification, Planned size) | 74,926 (53,230 from synthesis) | 74,926 | `make targets`, sign-off size |
-| Release bars | `signoff run --release` | not yet run | not yet run | `make release` |
+| Release bars | `signoff run --release` | SIGNOFF PASS, 30 passed, faults 7 of 7, record 20 of 20 (run 32) | not yet run | `make release` |
 
 The bench figures are the sign-off bench check's, from a random start; the
 RTL is the same in both revisions. runs/ has the table of every run that
