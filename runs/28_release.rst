@@ -1,5 +1,5 @@
-Runs 27 to 31: both revisions signed off, and their views
-=========================================================
+Runs 27 to 33: both revisions signed off, their views, and the release bars
+===========================================================================
 
 Run 27: a release refused
 -------------------------
@@ -734,5 +734,43 @@ checks passed beside the sign-off command:
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS beira_voq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-Revision B's release run was not made in this session.
+Revision B's release run was not made in the same session; it is run 33.
+
+Run 33: the release bars on revision B
+--------------------------------------
+
+``make signoff-b SIGNOFF_FLAGS=--release`` ran in a clean clone at 16eca01
+(the same runs/signoff.csv as run 32) with an empty build folder and an
+empty HOME, from 13:52 to 15:17 UTC on 8 threads. The flow rebuilt revision
+A to its final database in about 5 minutes, and the ECO script built
+revision B from it with the same result as in run 30:
+
+.. code-block:: text
+
+   changes against revision A: 25 of 74926 cells (0.03%), added 0, resized 0, Vt-swapped 0, moved 25, removed 0
+   timing slow setup wns 45.8 tns 0.0 hold wns 30.0 tns 0.0
+   timing fast setup wns 228.6 tns 0.0 hold wns 8.3 tns 0.0
+
+The sign-off command on revision B's configuration, in release mode:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 292 s
+   PASS  slack        36 of 36 items passed, 1940 s
+   PASS  routing      5 of 5 items passed, 4695 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS beira_voq_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal run 30's for revision B: setup +30.9 ps, hold +5.4 ps,
+wire 1.5296e6 um, power 109.42 mW. Our own checks of revision B passed
+beside it (``sign-off of signoff/beira_voq_revb.toml: 7 passed, 0 listed
+misses, 0 failed``, the sign-off command and six checks: insertion, the
+proof of the final netlist, scan chains, scan shift, four-state reset, and
+revision B's port budgets and changed cells).
+
+Revision B's configuration lists no fault of its own, so the release bars
+planted none on it. Its own checks are the scripts of revision A's, run on
+revision B's files, and revision A's configuration plants their faults
+(run 32, faults 7 of 7); no fault was planted in revision B's inputs.
 

@@ -339,3 +339,14 @@ fill and decap cells. Each run's record is beside this file.
      - 0
      - 12,449
      - 74,926
+   * - 33
+     - bf414ea, 16eca01
+     - 48
+     - revision B with the release bars from a clean clone: SIGNOFF PASS, 30 passed, record 20 of 20 (no faults listed for B), every own check of B
+     - +45.8 (sign-off +30.9)
+     - 0
+     - +8.3 (sign-off +5.4)
+     - 0
+     - 0
+     - 12,449
+     - 74,926
