@@ -16,13 +16,15 @@ The picture is drawn by `make final` from the routed DEF; the congestion
 map of its global route is doc/images/congestion.png. Both are of run 30
 (see runs/).
 
-**Status: both revisions signed off; release 1.0 not yet made.** `make
-signoff` from a clean checkout at 9bfecd9 with an empty build folder
-(run 30) rebuilt every stage to GDS, built revision B from revision A's
-final database, and ended in SIGNOFF PASS for both configurations, with
-every check of our own passing beside them. Run 32 passed the release bars on revision A
-(`make signoff-a SIGNOFF_FLAGS=--release` at fd24f8a); revision B's
-release run has not been made. The RTL is
+**Status: release 1.0, both revisions signed off** (tag `v1.0`; release
+note [doc/release_1.0.rst](doc/release_1.0.rst)). `make signoff` from a
+clean checkout at 9bfecd9 with an empty build folder (run 30) rebuilt every
+stage to GDS, built revision B from revision A's final database, and ended
+in SIGNOFF PASS for both configurations, with every check of our own
+passing beside them. The sign-off command's release bars passed on each
+configuration from a clean clone: revision A in run 32 (`make signoff-a
+SIGNOFF_FLAGS=--release` at fd24f8a), revision B in run 33 (`make
+signoff-b SIGNOFF_FLAGS=--release` at 16eca01). The RTL is
 frozen with the die fixed at 311.31 x 259.74 um (80,860 um²), as the
 specification's RTL freeze section states. What stays open is listed below.
 
@@ -58,7 +60,7 @@ figure is from run 30 at 9bfecd9 unless the source says otherwise.
 | No unknown control output after reset | four-state simulation | none, RTL and final netlist, both resets at their minimums | none, final netlist | `make reset-x` |
 | Tags 48 to 63 | dropped and counted, no unknown | 68 bad first beats, 129 dropped grants, no unknown output (final netlist) | same netlist logic (proved) | `make bad-tags-gate` |
 | Placed cells | about 50,000 estimated, corrected to about 76,000 (specification, Planned size) | 74,926 (53,230 from synthesis) | 74,926 | `make targets`, sign-off size |
-| Release bars | `signoff run --release` | SIGNOFF PASS, 30 passed, faults 7 of 7, record 20 of 20 (run 32) | not yet run | `make release` |
+| Release bars | `signoff run --release` | SIGNOFF PASS, 30 passed, faults 7 of 7, record 20 of 20 (run 32) | SIGNOFF PASS, 30 passed, record 20 of 20; no fault is listed for revision B (run 33) | `make signoff-a` and `make signoff-b` with `SIGNOFF_FLAGS=--release` |
 
 The bench figures are the sign-off bench check's, from a random start; the
 RTL is the same in both revisions. runs/ has the table of every run that
@@ -83,7 +85,7 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `make cts`, `route`, `eco`, `final`, `gds` | Clock tree, routing, the ECO stage on the routed design, the final database with its DEF, IR estimate and pictures, and the GDS |
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make signoff` | Both revisions in turn. Revision A: every stage to GDS, the whole sign-off command in both modes (it records runs/signoff.csv), and beside it our own checks (floorplan and scan, insertion, outline and SLVT share, scan chains and shift, four-state reset, bad tags in four states, the proof of the final netlist, the proof of the commit tracker's room). Revision B: built from revision A's final database, the sign-off command on its own configuration, the proof of its netlist, its scan chains and shift, the four-state reset, and its own port budgets and changed cells |
-| `make release` | `make signoff` with the sign-off command's release bars on both configurations: the faults of our own checks that need a layout are planted too, and an open item fails |
+| `make release` | `make signoff` with the sign-off command's release bars on both configurations: the faults of our own checks that need a layout are planted too (revision A's configuration lists them; revision B's lists none), and an open item fails. Runs 32 and 33 ran it one configuration at a time |
 | `make revb` | Revision B, the ECO script in eco/ on revision A's final database, into build/revb |
 | `make views` | The hand-off views of each revision in build/views/a and build/views/b: database, DEF, GDS, netlist, abstract LEF, pin order, an SDC for each mode, and a timing model and SPEF for SS and FF, each corner in a session of its own (specification, Hand-off views); `make views-timing` times them against the sign-off's port slacks after `make signoff` (it fails on both revisions, see Open items) |
 | `make scan-flush`, `reset-x`, `bad-tags-gate`, `insertion`, `insertion-revb`, `targets`, `revb-targets` | Our own checks one at a time (tb/gate/README.rst) |
