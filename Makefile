@@ -377,6 +377,39 @@ spread: $(FINAL_DIR)/6_final.odb flow/spread.tcl flow/common.tcl flow/settings.t
 	  --modes func shift --out $(SPREAD_DIR) > $(SPREAD_DIR)/spread.rpt
 	@cat $(SPREAD_DIR)/spread.rpt
 
+# CELL BREAKDOWN
+# The final database's standard cells by the stage that added them and by their role,
+# hold cells by the endpoint that their chain ends at, and for every chain its end's FF
+# hold slack on the flow's extraction with the part that its own cells add, in both
+# modes.
+BREAKDOWN_DIR := $(BUILD)/breakdown
+BREAKDOWN_SESSION := $(TWO_CORNERS) SAMPLE_ODB=$(FINAL_DIR)/6_final.odb CHAINS_FILE=$(BREAKDOWN_DIR)/chains.tcl STAGE_DIR=$(BREAKDOWN_DIR)
+
+.PHONY: breakdown
+breakdown: $(FINAL_DIR)/6_final.odb flow/hold_sample.tcl scripts/cell_breakdown.py scripts/hold_summary.py
+	@mkdir -p $(BREAKDOWN_DIR)
+	$(PYTHON_EXE) scripts/cell_breakdown.py --defs $(PLACE_DIR)/3_place.def $(CTS_DIR)/4_cts.def \
+	  $(ROUTE_DIR)/5_1_grt.def $(ECO_DIR)/5_3_eco.def $(FINAL_DIR)/6_final.def --netlist $(FINAL_DIR)/6_final.v \
+	  --json $(BREAKDOWN_DIR)/cells.json --chains $(BREAKDOWN_DIR)/chains.tcl > $(BREAKDOWN_DIR)/cells.rpt
+	$(call run_layout,flow/hold_sample.tcl,$(BREAKDOWN_DIR)/hold_func.log,$(BREAKDOWN_SESSION) BEIRA_MODE=func SAMPLE_OUT=$(BREAKDOWN_DIR)/hold_func.tsv)
+	$(call run_layout,flow/hold_sample.tcl,$(BREAKDOWN_DIR)/hold_shift.log,$(BREAKDOWN_SESSION) BEIRA_MODE=shift SAMPLE_OUT=$(BREAKDOWN_DIR)/hold_shift.tsv)
+	$(PYTHON_EXE) scripts/hold_summary.py --func $(BREAKDOWN_DIR)/hold_func.tsv --shift $(BREAKDOWN_DIR)/hold_shift.tsv \
+	  >> $(BREAKDOWN_DIR)/cells.rpt
+	@cat $(BREAKDOWN_DIR)/cells.rpt
+
+# ESTIMATES AGAINST EXTRACTION
+# Every endpoint's slack on the placement estimate, on global routes and on the flow's
+# extraction of the same final database, which the tree and global-route margins
+# must cover.
+ESTIMATE_DIR := $(BUILD)/estimate
+
+.PHONY: estimate-spread
+estimate-spread: $(FINAL_DIR)/6_final.odb flow/estimate_spread.tcl scripts/estimate_spread.py
+	@mkdir -p $(ESTIMATE_DIR)
+	$(call run_layout,flow/estimate_spread.tcl,$(ESTIMATE_DIR)/estimate.log,$(TWO_CORNERS) SPREAD_ODB=$(FINAL_DIR)/6_final.odb STAGE_DIR=$(ESTIMATE_DIR))
+	$(PYTHON_EXE) scripts/estimate_spread.py --dir $(ESTIMATE_DIR) > $(ESTIMATE_DIR)/estimate.rpt
+	@cat $(ESTIMATE_DIR)/estimate.rpt
+
 # SIGN-OFF
 # Every stage to GDS, then the sign-off command over every check in both modes, and
 # beside it the project's own checks, first for revision A and then for revision B,
