@@ -100,7 +100,7 @@ $(FLOORPLAN_DIR)/2_floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha
 floorplan: $(FLOORPLAN_DIR)/2_floorplan.odb
 
 # PLACEMENT
-PLACE_SCRIPTS := $(FLOORPLAN_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/channels.tcl
+PLACE_SCRIPTS := $(FLOORPLAN_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/channels.tcl flow/port_cells.tcl
 
 $(PLACE_DIR)/inputs.sha: FORCE | $(FLOORPLAN_DIR)/2_floorplan.odb
 	$(call stamp,$(FLOORPLAN_DIR)/2_floorplan.odb $(PLACE_SCRIPTS) tools/tools.mk,$(DONT_USE_CELLS))
@@ -113,7 +113,7 @@ place: $(PLACE_DIR)/3_place.odb
 # CLOCK TREE
 # The tree, the constraints read again for it, and timing repair at both corners.
 # The insertion check then reads the saved tree at the slow corner alone.
-CTS_SCRIPTS := flow/common.tcl flow/settings.tcl flow/cts.tcl flow/channels.tcl flow/flow_checks.tcl \
+CTS_SCRIPTS := flow/common.tcl flow/settings.tcl flow/cts.tcl flow/channels.tcl flow/flow_checks.tcl flow/port_cells.tcl \
   flow/scan_stitch.tcl flow/scan_order.tcl
 
 $(CTS_DIR)/inputs.sha: FORCE | $(PLACE_DIR)/3_place.odb
@@ -132,7 +132,7 @@ cts: $(CTS_DIR)/insertion.ok
 # ROUTING
 # Global routing, with a repair on its wires, stops on overflow or on setup slack
 # under the floor in the settings, and detailed routing starts only after it.
-GRT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/global_route.tcl flow/channels.tcl flow/flow_checks.tcl
+GRT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/global_route.tcl flow/channels.tcl flow/flow_checks.tcl flow/port_cells.tcl
 ROUTE_SCRIPTS := flow/common.tcl flow/settings.tcl flow/detailed_route.tcl flow/flow_checks.tcl
 
 $(ROUTE_DIR)/grt_inputs.sha: FORCE | $(CTS_DIR)/insertion.ok

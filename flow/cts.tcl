@@ -3,6 +3,7 @@ source $flow_dir/channels.tcl
 source $flow_dir/flow_checks.tcl
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/scan_order.tcl
+source $flow_dir/port_cells.tcl
 
 load_stage $env(PLACE_ODB)
 set_parasitics
@@ -256,6 +257,7 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 claim_channel_buffers
+place_port_cells
 
 # LEGALIZATION
 detailed_placement
@@ -280,5 +282,6 @@ report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout
+report_port_nets
 
 save_stage 4_cts

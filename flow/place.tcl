@@ -3,6 +3,7 @@ source $flow_dir/scan_swap.tcl
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/channels.tcl
 source $flow_dir/flow_checks.tcl
+source $flow_dir/port_cells.tcl
 
 load_stage $env(FLOORPLAN_ODB)
 set_parasitics
@@ -28,6 +29,7 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports $scan_en_port]
 claim_channel_buffers
+place_port_cells
 
 detailed_placement
 
@@ -44,6 +46,7 @@ report_checks -path_delay max -group_path_count 20 -format end
 # RTL can reach. Clocks are still ideal.
 repair_timing -setup -setup_margin 0
 claim_channel_buffers
+place_port_cells
 
 # LEGALIZATION
 detailed_placement
@@ -66,5 +69,6 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout
+report_port_nets
 
 save_stage 3_place

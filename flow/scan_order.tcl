@@ -1,7 +1,8 @@
-# Once the tree stands, the clk part of each chain is stitched again from its latest
-# leaf net to its earliest, so that a shift path never runs into a later clock and
-# needs no hold cells. The flops of one leaf net stay together in a serpentine by
-# location. The clk_axi run and its lockup latch keep their place at the end.
+# Once the tree stands, the clk part of each chain is stitched again leaf net by leaf
+# net, in the order of a walk down the tree, so that a shift path seldom crosses far
+# between branches and needs few hold cells. The flops of one leaf net stay together
+# in a serpentine by location. The clk_axi run and its lockup latch keep their place
+# at the end.
 proc order_scan_chains {block} {
   set segments 0
   set moved 0
@@ -36,7 +37,7 @@ proc order_scan_chains {block} {
     puts "scan order: chain $chain, $chain_moved flops stitched again"
     incr moved $chain_moved
   }
-  puts "scan order: $moved flops in $segments segments stitched again by clock arrival"
+  puts "scan order: $moved flops in $segments segments stitched again along the tree"
 }
 
 # Stitches one segment of plain links again, from the net at the first flop's scan
@@ -49,7 +50,10 @@ proc order_segment {block flops head stale} {
   set last [lindex $flops end]
   set flops [lrange $flops 0 end-1]
 
-  # Leaf nets, latest first
+  # Leaf nets in the order of a walk down the clock tree, latest first among the
+  # leaves of one parent. A link between two leaves then leaves few stages of
+  # clock path outside their common branch, where the early and late derates of
+  # the fast corner open a hold gap of about a tenth of that path's delay.
   set groups {}
   foreach inst $flops {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
@@ -57,12 +61,14 @@ proc order_segment {block flops head stale} {
   set ranked {}
   dict for {leaf members} $groups {
     set arrival [get_property [get_pins [inst_name [lindex $members 0]]/CLK] arrival_max_rise]
-    lappend ranked [list $arrival $members]
+    set parent [join [lrange [clock_tree_path [[lindex $members 0] findITerm CLK]] 0 end-1] /]
+    lappend ranked [list $parent $arrival $members]
   }
+  set ranked [lsort -index 0 [lsort -real -decreasing -index 1 $ranked]]
   set order {}
   set upward 1
-  foreach entry [lsort -real -decreasing -index 0 $ranked] {
-    set members [sort_by flop_y [expr {$upward ? "increasing" : "decreasing"}] [lindex $entry 1]]
+  foreach entry $ranked {
+    set members [sort_by flop_y [expr {$upward ? "increasing" : "decreasing"}] [lindex $entry 2]]
     set order [concat $order $members]
     set upward [expr {!$upward}]
   }
@@ -181,4 +187,36 @@ proc leads_to_scan {net} {
     set net [[[$step getInst] findITerm Y] getNet]
   }
   return 0
+}
+
+# The nets from the clock root down to a clock pin, through buffers, inverters and
+# clock gates
+proc clock_tree_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set path [linsert $path 0 [$net getName]]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set input ""
+    foreach pin {A CLK} {
+      set found [$driver findITerm $pin]
+      if {$found ne "NULL"} {
+        set input $found
+        break
+      }
+    }
+    if {$input eq ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $path
 }

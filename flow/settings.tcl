@@ -33,8 +33,13 @@ set clock_layer_high  M7
 set routing_adjustment 0.3
 set route_least_slack -20.0    ;# setup slack at global route below which detailed routing waits
 set route_setup_margin 15.0    ;# extraction took 10 to 15 ps of slow setup from the global routes
-set route_hold_margin 15.0     ;# and 5 to 10 ps of fast hold
+set route_hold_margin 15.0     ;# macro inputs and ports, which global routes read 7 ps too well
+# Global routes read flop inputs within 2 ps of the extraction for nine ends in ten,
+# so these are repaired to the ECO margin here, and the ECO mends the rest.
+set flop_hold_margin  8.0
+set route_slew_misses 10       ;# left to the ECO, which repairs slew on the extraction
 set route_slew_margin 30       ;# percent; slow edges into hold cells made them several times slower
+set route_repair_rounds 3      ;# of slew and setup repair after legalization
 set route_time_limit  2400     ;# seconds of detailed routing before it stops
 set filler_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
