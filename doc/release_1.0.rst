@@ -21,11 +21,12 @@ run 33 on revision B at 16eca01. Each rebuilt the flow from the sources.
 The release bars' record check found the main figures of each within 2% of
 run 30's, as runs/signoff.csv holds them.
 
-The commits after 9bfecd9 up to the one tagged ``v1.0`` change documents,
-run records, the layout pictures, scripts/port_table.py (which makes the
-integration note's port tables from a views run) and runs/signoff.csv,
-which the release bars compare with the sign-off's figures. None of them is
-an input of the flow, the views or the design's checks.
+Release 1.0 is commit 86f7690. The commits after 9bfecd9 up to it change
+documents, run records, the layout pictures, scripts/port_table.py (which
+makes the integration note's port tables from a views run) and
+runs/signoff.csv, which the release bars compare with the sign-off's
+figures. None of them is an input of the flow, the views or the design's
+checks.
 
 =============================== ====================== ======================
 Verdict                         Revision A             Revision B

@@ -5,7 +5,7 @@ Beira-VOQ packs the packets of one 400G port group into 256-byte fabric cells,
 keeps one linked list of cells for each virtual output queue (VOQ), asks the
 fabric scheduler for credit, and sends a cell as four 512-bit beats when the
 scheduler grants it. It is one flat block, ``beira_voq``, on ASAP7 with twelve
-fakeram macros and about 76,000 placed cells (see Planned size). It is
+fakeram macros and about 68,500 placed cells (see Planned size). It is
 designed for 1.125 GHz (889 ps) at SS, 0.63 V and 100 C with 5% OCV, with
 hold also timed at FF, and to sustain one 64-byte beat in and one out in
 every cycle.
@@ -523,13 +523,19 @@ Planned size
 The estimate of about 50,000 placed cells (50,500 in the table above) counted
 each flop as one cell and allowed 8,000 cells for hold and repair. With
 ``NUM_VOQ`` at 48 we correct the plan to about 53,000 cells from synthesis and
-about 76,000 placed. Two things were missed:
+about 68,500 placed. Two things were missed:
 
 - The kit's scan flop (SDFHx1) has only an inverted output, so synthesis adds
   an inverter to most of the 19,800 flops (9,144 in run 18).
-- Layout adds more than the 8,000 estimated. Hold repair pads the scan links
-  and the macro inputs, and the placer's and router's timing repair adds
-  buffers on the long nets to the macros and the egress multiplexer.
+- Layout adds more than the 8,000 estimated, mostly the repairs of
+  placement (about 9,000 cells), and hold cells on the input ports, on scan
+  links between leaves of the clock tree and on paths from ``clk_axi``.
+
+Release 1.0 (run 18 and run 30) placed about 75,000 cells, 11,000 of them
+hold cells, because global routing repaired every endpoint to 15 ps of hold.
+Runs 34 to 41 measured that flop inputs need no more than the ECO's 8 ps
+there, and reordered the scan chains along the clock tree (see Repair
+margins).
 
 .. list-table::
    :header-rows: 1
@@ -537,38 +543,38 @@ about 76,000 placed. Two things were missed:
 
    * - Cells
      - Estimate
-     - Corrected plan
-     - Run 18
+     - Run 30 (1.0)
+     - Run 41
    * - Flops
      - 20,200
-     - 19,800
+     - 19,783
      - 19,783
    * - Other synthesized cells, with the flops' inverters
      - 19,400
-     - 33,500
-     - 33,516
+     - 32,721
+     - 32,783
    * - Hold cells
      - 5,000
-     - 11,000
-     - 10,891
+     - 9,394
+     - 3,082
    * - Timing and slew repair
      - 3,000
-     - 9,700
-     - 9,702
-   * - Clock tree and port buffers
+     - 10,442
+     - 10,209
+   * - Clock tree, port buffers and the lockup latch
      - 2,900
-     - 1,800
-     - 1,822
+     - 2,586
+     - 2,630
    * - Placed, without taps, fill and decap
      - 50,500
-     - 76,000
-     - 75,714
+     - 74,926
+     - 68,487
 
 The function is whole at 48 queues, the fewest that the specification
-accepts, and no cell is added to reach a count. Run 18's synthesis counted
-53,221 cells, and the final netlist holds 53,299 of them after sizing, which
-the run 18 column counts (runs/, record of run 18). Runs 19 and 20 tried two
-ways to fewer layout cells, and neither was taken.
+accepts, and no cell is added to reach a count. Synthesis counts 53,230
+cells. Runs 30 and 41 are counted by ``make breakdown``, which sorts the
+final netlist's cells by the step that made them (runs/, records of runs 34
+to 41); the synthesized cells left after sizing are 52,504 and 52,566.
 
 Macro area
 ~~~~~~~~~~
@@ -1084,9 +1090,50 @@ in both analyses, so nothing is added for the check itself.
 The margins hold while those optimistic groups keep their slack. A layout in
 which the flow reads a macro input below 15 ps of hold, or a macro read path
 within 30 ps of the worst setup, needs the comparison again (``make spread``
-after a sign-off run). The tree and global-route margins cover the step from
-estimated to extracted wires, which this comparison does not measure, and are
-unchanged.
+after a sign-off run).
+
+The tree and global-route margins cover the step from estimated to
+extracted wires. ``make estimate-spread`` times one routed database on the
+placement estimate, on fresh global routes and on the flow's extraction, so
+that only the wire model differs. On run 30's final database, estimate minus
+extraction for hold at FF, endpoints within 30 ps of the worst:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Global routes against extraction, ps
+     - Endpoints
+     - Median
+     - 90th percentile
+     - 99th percentile
+   * - Scan inputs
+     - 18,188
+     - 0.0
+     - +1.5
+     - +5.6
+   * - Flop data inputs
+     - 4,184
+     - -0.9
+     - +1.9
+     - +12.0
+   * - Macro inputs
+     - 277
+     - +7.3
+     - +10.0
+     - +14.1
+   * - Ports
+     - 24
+     - +4.8
+     - +5.1
+     - +6.1
+
+- Tree: 10 ps on the placement estimate, unchanged. A smaller margin there
+  gave more cells at global route (the second build of run 41).
+- Global route: 8 ps on flop inputs, the ECO margin, since global routes read
+  them within 2 ps of the extraction for nine ends in ten. The ECO repairs
+  the rest on the extraction. Macro inputs and ports keep 15 ps, because
+  global routes read macro inputs about 7 ps too well.
 
 Floorplan
 ---------

@@ -16,8 +16,11 @@ The picture is drawn by `make final` from the routed DEF; the congestion
 map of its global route is doc/images/congestion.png. Both are of run 30
 (see runs/).
 
-**Status: release 1.0, both revisions signed off** (tag `v1.0`; release
-note [doc/release_1.0.rst](doc/release_1.0.rst)). `make signoff` from a
+**Status: release 1.0, both revisions signed off** (commit 86f7690; release
+note [doc/release_1.0.rst](doc/release_1.0.rst)). Release 1.1 is in work: the
+flow from commit 1a47979 on places the port cells at their pins and 68,487
+cells in all (run 41, against 74,926), and has not been signed off yet. The
+table below gives 1.0's figures. `make signoff` from a
 clean checkout at 9bfecd9 with an empty build folder (run 30) rebuilt every
 stage to GDS, built revision B from revision A's final database, and ended
 in SIGNOFF PASS for both configurations, with every check of our own
@@ -59,7 +62,7 @@ figure is from run 30 at 9bfecd9 unless the source says otherwise.
 | Scan chains | 16, balanced to one flop | 1,236 to 1,237 flops, all shift clean | the same 16 chains, all shift clean | `make scan-chains`, `scan-flush` |
 | No unknown control output after reset | four-state simulation | none, RTL and final netlist, both resets at their minimums | none, final netlist | `make reset-x` |
 | Tags 48 to 63 | dropped and counted, no unknown | 68 bad first beats, 129 dropped grants, no unknown output (final netlist) | same netlist logic (proved) | `make bad-tags-gate` |
-| Placed cells | about 50,000 estimated, corrected to about 76,000 (specification, Planned size) | 74,926 (53,230 from synthesis) | 74,926 | `make targets`, sign-off size |
+| Placed cells | about 50,000 estimated, corrected to about 68,500 (specification, Planned size) | 74,926 (53,230 from synthesis) | 74,926 | `make targets`, sign-off size |
 | Release bars | `signoff run --release` | SIGNOFF PASS, 30 passed, faults 7 of 7, record 20 of 20 (run 32) | SIGNOFF PASS, 30 passed, record 20 of 20; no fault is listed for revision B (run 33) | `make signoff-a` and `make signoff-b` with `SIGNOFF_FLAGS=--release` |
 
 The bench figures are the sign-off bench check's, from a random start; the
@@ -138,8 +141,8 @@ our own passes on both revisions. These weaknesses stay listed.
 - The plan's estimate of about 50,000 placed cells missed the inverter that
   synthesis adds to most flops (the kit's scan flop has only QN) and most of
   the hold and repair cells of layout. The specification's Planned size
-  corrects it to about 53,000 cells from synthesis and about 76,000 placed;
-  run 30 placed 74,926.
+  corrects it to about 53,000 cells from synthesis and about 68,500 placed;
+  run 30 (release 1.0) placed 74,926, and run 41 of the 1.1 flow 68,487.
 - The fakeram views are typical-only (0.7 V, 25 C) and have no layout, so
   every figure through a macro is an estimate, the GDS holds the macros as
   their LEF pins, and the sign-off's DRC and LVS take them as black boxes.
