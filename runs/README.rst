@@ -350,3 +350,83 @@ fill and decap cells. Each run's record is beside this file.
      - 0
      - 12,449
      - 74,926
+   * - 34
+     - bf414ea, working tree before 1a47979
+     - port cells, area recovery at global route: stopped at global route, setup -198.6
+     - -198.6 (global route)
+     - \-
+     - -21.1 (global route)
+     - \-
+     - \-
+     - \-
+     - 69,818
+   * - 35
+     - bf414ea, working tree before 1a47979
+     - no area recovery, hold with HB3 and HB4 only: stopped at global route
+     - -213.3 (global route)
+     - \-
+     - -12.6 (global route)
+     - \-
+     - \-
+     - \-
+     - 69,983
+   * - 36
+     - bf414ea, working tree before 1a47979
+     - last repair on global-route parasitics: stopped at global route
+     - -64.0 (global route)
+     - -64.0
+     - -11.9 (global route)
+     - \-
+     - \-
+     - \-
+     - 70,577
+   * - 37
+     - bf414ea, working tree before 1a47979
+     - repair rounds after legalization: final database
+     - +25.0
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - \-
+     - 70,873
+   * - 38
+     - bf414ea, working tree before 1a47979
+     - flop inputs at 10 ps, placement without the placer's repairs: stopped at global route on hold
+     - -104.8 (global route)
+     - -119.9
+     - -103.5 (global route)
+     - \-
+     - \-
+     - \-
+     - 68,163
+   * - 39
+     - bf414ea, working tree before 1a47979
+     - flop inputs at 10 ps, rounds keep buffers: final database
+     - +47.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - \-
+     - 69,446
+   * - 40
+     - bf414ea, working tree before 1a47979
+     - scan order along the clock tree: final database
+     - +12.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - \-
+     - 69,053
+   * - 41
+     - bf414ea, 1a47979
+     - flop inputs at the ECO margin of 8 ps: final database, flow of release 1.1
+     - +69.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 11,956 (flow)
+     - 68,487
