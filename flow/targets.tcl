@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] check_common.tcl]
 # The specification's figures that the sign-off command does not measure
 set target_aspect 1.2
 set target_slvt_share 25.0
-set planned_cells 76000   ;# the corrected plan (specification, Planned size)
+set planned_cells 68500   ;# the corrected plan (specification, Planned size)
 set frozen_die {}
 if {[info exists env(FROZEN_DIE)]} {
   set frozen_die $env(FROZEN_DIE)

@@ -1,4 +1,4 @@
-Runs 34 to 41: fewer layout cells, and port cells at their pins
+Runs 34 to 43: fewer layout cells, and port cells at their pins
 ===============================================================
 
 Run 34's breakdown (runs/, record of run 34) put 4,353 of run 30's 9,394 hold
@@ -194,5 +194,47 @@ runs 34 and 38, but the tree then read 349.2 ps of insertion at its stage
 (limit 350) and global routing did not converge, so that setting is not
 taken.
 
-Not run on run 41 here: the whole sign-off, the release bars, revision B's
-sign-off and the views. Those follow in a later run.
+Run 41 on the sign-off command
+------------------------------
+
+``signoff run signoff/beira_voq.toml --only slack,electrical,clocks,power,ir``
+on run 41's final database passed all five checks:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 1549 s
+   PASS  electrical   13 of 13 items passed, 2016 s
+   PASS  slack        36 of 36 items passed, 2018 s
+   PASS  clocks       16 of 16 items passed, 3831 s
+   PASS  ir           2 of 2 items passed, 4331 s
+   figures: power_mw=109.38 period_ns=0.889 setup_slack_ns=0.087385 hold_slack_ns=0.00837
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Sign-off figure
+     - Run 30 (1.0)
+     - Run 41
+   * - Setup WNS at SS, ps
+     - +76.6
+     - +87.4
+   * - Hold WNS at FF, ps
+     - +5.4
+     - +8.4
+   * - Power, mW
+     - 109.42
+     - 109.38
+   * - IR drop, VDD
+     - 0.97%
+     - 0.97%
+
+Power is below 1.0's by 0.04 mW only. Of run 41's 109.38 mW, the macros
+take 66.8 mW (the powers that the limits give them), the clock 8.1,
+sequential cells 15.4, combinational cells 19.0, and leakage is 1.6 mW. The
+6,300 hold cells taken out barely toggle in the workload, so they saved
+little power. A power recovery at global route with the delay cells barred
+(``repair_timing -recover_power``, run 43, stopped after global route) was taken
+back by the repair itself, which reported that it saved no area, and was not
+kept. Lower power needs changes on the clock and the flops, which this
+release has not made.

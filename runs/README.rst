@@ -352,6 +352,7 @@ fill and decap cells. Each run's record is beside this file.
      - 74,926
    * - 34
      - bf414ea, working tree before 1a47979
+     - 48
      - port cells, area recovery at global route: stopped at global route, setup -198.6
      - -198.6 (global route)
      - \-
@@ -362,6 +363,7 @@ fill and decap cells. Each run's record is beside this file.
      - 69,818
    * - 35
      - bf414ea, working tree before 1a47979
+     - 48
      - no area recovery, hold with HB3 and HB4 only: stopped at global route
      - -213.3 (global route)
      - \-
@@ -372,6 +374,7 @@ fill and decap cells. Each run's record is beside this file.
      - 69,983
    * - 36
      - bf414ea, working tree before 1a47979
+     - 48
      - last repair on global-route parasitics: stopped at global route
      - -64.0 (global route)
      - -64.0
@@ -382,6 +385,7 @@ fill and decap cells. Each run's record is beside this file.
      - 70,577
    * - 37
      - bf414ea, working tree before 1a47979
+     - 48
      - repair rounds after legalization: final database
      - +25.0
      - 0
@@ -392,6 +396,7 @@ fill and decap cells. Each run's record is beside this file.
      - 70,873
    * - 38
      - bf414ea, working tree before 1a47979
+     - 48
      - flop inputs at 10 ps, placement without the placer's repairs: stopped at global route on hold
      - -104.8 (global route)
      - -119.9
@@ -402,6 +407,7 @@ fill and decap cells. Each run's record is beside this file.
      - 68,163
    * - 39
      - bf414ea, working tree before 1a47979
+     - 48
      - flop inputs at 10 ps, rounds keep buffers: final database
      - +47.6
      - 0
@@ -412,6 +418,7 @@ fill and decap cells. Each run's record is beside this file.
      - 69,446
    * - 40
      - bf414ea, working tree before 1a47979
+     - 48
      - scan order along the clock tree: final database
      - +12.8
      - 0
@@ -422,6 +429,7 @@ fill and decap cells. Each run's record is beside this file.
      - 69,053
    * - 41
      - bf414ea, 1a47979
+     - 48
      - flop inputs at the ECO margin of 8 ps: final database, flow of release 1.1
      - +69.6
      - 0
@@ -430,3 +438,14 @@ fill and decap cells. Each run's record is beside this file.
      - 0
      - 11,956 (flow)
      - 68,487
+   * - 43
+     - bf414ea, 1a47979 with a power recovery at global route
+     - 48
+     - power recovery with the delay cells barred, taken back by the repair: stopped after global route
+     - +28.6 (global route)
+     - 0
+     - -58.4 (global route)
+     - \-
+     - \-
+     - \-
+     - 68,260
