@@ -1,4 +1,4 @@
-Runs 34 to 43: fewer layout cells, and port cells at their pins
+Runs 34 to 44: fewer layout cells, and port cells at their pins
 ===============================================================
 
 Run 34's breakdown (runs/, record of run 34) put 4,353 of run 30's 9,394 hold
@@ -238,3 +238,35 @@ little power. A power recovery at global route with the delay cells barred
 back by the repair itself, which reported that it saved no area, and was not
 kept. Lower power needs changes on the clock and the flops, which this
 release has not made.
+
+Run 44: revision B and the views on run 41's layout
+---------------------------------------------------
+
+Run 42 (``make signoff-a`` in a clean clone of f0fd3b2) rebuilt the flow and
+wrote a final DEF with the same checksum as run 41's, so run 41's sign-off
+tables serve its views. From run 42's databases, ``make revb`` rebuilt
+revision B with the same ECO script (25 of 68,487 cells moved, all port
+buffers that follow their pins, setup +37.8 ps and hold +8.1 ps in the flow),
+and ``make views`` wrote both revisions' views. ``signoff run
+signoff/beira_voq_revb.toml --only slack`` passed 36 of 36 items on revision
+B: setup +39.8 ps (1.0: +30.9), hold +8.4 ps.
+
+``make views-timing`` with those sign-off tables passed on both revisions:
+
+.. code-block:: text
+
+   compare ff in_voq input         hold      6     17.4     17.1     10.7    0.2 to    0.5    0.3 to    6.7
+   compare ss in_voq input         hold      6     53.6     52.8     42.9    0.5 to    0.9    0.4 to   10.7
+   compare ff: no port check reads more than 5.0 ps more slack on the models than on the flat block
+   compare ss: no port check reads more than 5.0 ps more slack on the models than on the flat block
+
+The columns are ports, abstract, flat and sign-off slack (worst, ps), then
+abstract less flat and abstract less sign-off (range over the ports).
+``in_voq`` hold now reads at most 0.9 ps better on the models than flat,
+where 1.0 read 6.3 ps at SS and 5.3 ps at FF on ``in_voq[1]``. The lines are
+the same for revision B. The models' clock insertion is 314.0 ps at SS and
+200.6 ps at FF.
+
+Not run on this layout yet: one ``make signoff`` of both revisions, the
+release bars, and the integration note's tables.
+

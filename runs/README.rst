@@ -449,3 +449,14 @@ fill and decap cells. Each run's record is beside this file.
      - \-
      - \-
      - 68,260
+   * - 44
+     - bf414ea, f0fd3b2
+     - 48
+     - revision B and the views of both revisions on run 41's layout: revision B's sign-off slack passes, and views-timing passes on both revisions within 5 ps
+     - +87.4 (sign-off, A), +39.8 (sign-off, B)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 11,956 (flow)
+     - 68,487
