@@ -270,3 +270,27 @@ the same for revision B. The models' clock insertion is 314.0 ps at SS and
 Not run on this layout yet: one ``make signoff`` of both revisions, the
 release bars, and the integration note's tables.
 
+Run 42: revision A's whole sign-off
+-----------------------------------
+
+``make signoff-a`` in a clean clone of f0fd3b2, with an empty build folder
+and an empty HOME, 22:50 to 00:39. It rebuilt every stage to GDS (the final
+DEF equal to run 41's) and ended in SIGNOFF PASS, with every check of our
+own passing beside it:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1999 s
+   PASS  slack        36 of 36 items passed, 2548 s
+   PASS  power        3 of 3 items passed, 5083 s
+   PASS  routing      5 of 5 items passed, 5927 s
+   figures: ... cell_area_um2=12070 wire_length_um=1.4967e+06 power_mw=109.38 period_ns=0.889 setup_slack_ns=0.087385 hold_slack_ns=0.00837 ...
+   SIGNOFF PASS beira_voq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   sign-off of signoff/beira_voq.toml: 10 passed, 0 listed misses, 0 failed
+
+The insertion check read 332.1 ps on ``clk`` (limit 350) and 209.4 ps on
+``clk_axi`` (limit 420). Against run 30, cell area is 12,070 um² (12,449),
+power 109.38 mW (109.42), wire length 1.497 m (1.529), setup +87.4 ps
+(+76.6) and hold +8.4 ps (+5.4). runs/signoff.csv now holds these figures
+for revision A, and run 30's for revision B.
+

@@ -460,3 +460,14 @@ fill and decap cells. Each run's record is beside this file.
      - 0
      - 11,956 (flow)
      - 68,487
+   * - 42
+     - bf414ea, f0fd3b2
+     - 48
+     - make signoff-a from a clean clone: SIGNOFF PASS, 29 passed, our own checks 9 of 9
+     - +69.6 (sign-off +87.4)
+     - 0
+     - +8.2 (sign-off +8.4)
+     - 0
+     - 0
+     - 12,070
+     - 68,487

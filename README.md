@@ -19,7 +19,11 @@ map of its global route is doc/images/congestion.png. Both are of run 30
 **Status: release 1.0, both revisions signed off** (commit 86f7690; release
 note [doc/release_1.0.rst](doc/release_1.0.rst)). Release 1.1 is in work: the
 flow from commit 1a47979 on places the port cells at their pins and 68,487
-cells in all (run 41, against 74,926), and has not been signed off yet. The
+cells in all (run 41, against 74,926). Revision A of that flow passed `make
+signoff-a` from a clean clone (run 42: SIGNOFF PASS, 29 passed, and our own
+checks), with cell area 12,070 um², power 109.38 mW, setup +87.4 ps and
+hold +8.4 ps. Revision B's whole sign-off and 1.1's release bars have not run
+yet. The
 table below gives 1.0's figures. `make signoff` from a
 clean checkout at 9bfecd9 with an empty build folder (run 30) rebuilt every
 stage to GDS, built revision B from revision A's final database, and ended
@@ -67,7 +71,8 @@ figure is from run 30 at 9bfecd9 unless the source says otherwise.
 
 The bench figures are the sign-off bench check's, from a random start; the
 RTL is the same in both revisions. runs/ has the table of every run that
-decided something and runs/signoff.csv the figures of run 30. The fakeram
+decided something. runs/signoff.csv holds revision A's figures of run 42
+(the 1.1 flow) and revision B's of run 30. The fakeram
 timing views are typical-only, so every figure that involves a macro is an
 estimate. The block is flat, so the sign-off command's timing is already
 flat timing of the whole block.
