@@ -51,7 +51,7 @@ Views
 
 ``make views`` writes each revision's views from its final database into
 ``build/views/a`` and ``build/views/b``, each corner in a layout session of
-its own. From a checkout of ``v1.0`` with an empty build folder, it first
+its own. From a checkout of commit 86f7690 with an empty build folder, it first
 rebuilds every stage to GDS and revision B (run 33 rebuilt revision A's
 final database and revision B in about 6 minutes on 8 threads), then writes
 the views. ``make views-timing`` times them against the sign-off's port

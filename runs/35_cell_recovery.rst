@@ -182,7 +182,8 @@ repair cells are counted with placement.
      - 1.8
    * - ``clk`` insertion at the final database, ps
      - 320.2
-     - 320.2
+     - 332.1 (run 42's check of the same final DEF; an earlier version of
+       this table gave 320.2, run 30's figure)
    * - Router violations after the ECO
      - 0
      - 0
