@@ -2,7 +2,7 @@ Beira-VOQ integration
 =====================
 
 Beira-VOQ is one hard block, ``beira_voq``, of 311.31 x 259.74 um on ASAP7,
-with twelve fakeram macros and 74,926 placed cells (run 30). It takes packets on
+with twelve fakeram macros and 68,487 placed cells (release 1.1, run 42). It takes packets on
 the west edge, sends cells on the east edge, trades credit with the fabric
 scheduler near its north-east corner, and has its clock, reset, test and
 AXI4-Lite pins in a 20 um window on the south edge. This note gives what a
@@ -10,13 +10,17 @@ top needs to place, power, clock, time and test the block. The ports and
 their behaviour are in the Beira-VOQ interface specification, and the
 internal design in the Beira-VOQ specification.
 
-There are two revisions, both signed off in run 30 (``make signoff`` at
-9bfecd9). Revision A is the block as ``make`` builds it. Revision B is an
+This note is of release 1.1. There are two revisions, both signed off in
+release 1.1: revision A in run 42 (``make signoff-a`` from a clean clone)
+and revision B in run 45 (``make signoff-b``), and both again with the
+sign-off command's release bars in run 46 (``make release`` from a clean
+clone). Revision A is the block as ``make`` builds it. Revision B is an
 ECO on revision A's routed database that moves the 25 request and grant pins
 to the north edge and meets tighter budgets on the ingress and credit ports
-(specification, Revision B). Run 31 built the hand-off views of both
-layouts of run 30 and timed them. Every figure below names the run that it
-comes from.
+(specification, Revision B). Run 47 built the hand-off views of both
+layouts at 0375208 and timed them. Every figure below names the run that it comes
+from. Release 1.1 keeps release 1.0's outline, pins, macro places and
+clock structure, and places each port's first or last cell next to its pin.
 
 Views
 -----
@@ -66,7 +70,7 @@ layer and the centre of its shape along the edge in um, from the south end of
 the west and east edges and from the west end of the north and south edges.
 It is written from the database, so it is the order of record.
 
-Revision A (run 31 on run 30's layout):
+Revision A (run 47's views of run 42's layout; the same places as in release 1.0):
 
 ====== ===== ===== ================================================== ===================
 Edge   Layer Pins  Order                                              Position (um)
@@ -113,10 +117,10 @@ places them on M5 from west to east in this order: ``req_valid``,
 ``req_ready``, ``req_data[0]`` to ``req_data[15]``, ``gnt_valid``,
 ``gnt_voq[0]`` to ``gnt_voq[5]``. They are spread evenly from the halo of
 the descriptor macro to 2 um short of the east edge, each on the free track
-nearest its even place. In run 30 that gave x 277.596 um for ``req_valid``,
+nearest its even place. In runs 30 and 47 that gave x 277.596 um for ``req_valid``,
 278.940 um for ``req_ready``, 280.236 to 300.060 um for ``req_data``,
 301.356 um for ``gnt_valid`` and 302.700 to 309.276 um for ``gnt_voq``, as
-run 31's pin order of that layout reads. Every other pin of revision B's pin
+the pin orders of runs 31 and 47 read. Every other pin of revision B's pin
 order equals revision A's.
 
 Power
@@ -132,10 +136,11 @@ to the M5 and M6 straps, the M1 rails and the macros' M4 stripes
 
 The static IR limit is 2% of the supply on each rail, counted at the
 devices, so the drop in the block's grid and the drop in the top's grid up to
-the block's pins add. Run 30's sign-off read 0.97% (6.79 mV) on VDD and
+the block's pins add. Run 42's sign-off read 0.97% (6.79 mV) on VDD and
 0.91% (6.40 mV) on VSS in revision A, at the link macro, with ideal supplies
 at the 15 shapes of each rail and the macro powers of the specification's
-Memories section; revision B read the same, 0.97% and 0.91% (run 30). That leaves the top 1.03% of the
+Memories section; revision B read the same, 0.97% and 0.91% (run 45), and
+so did release 1.0 (run 30). That leaves the top 1.03% of the
 supply on VDD and 1.09% on VSS at the block's pins. The macro powers are
 estimates, so the block's share is one as well.
 
@@ -152,27 +157,29 @@ during either reset. Both edges of ``s_axi_aclk`` follow rising edges of
 two clocks, so the top needs no exception between them.
 
 The top must balance its ``clk`` tree against the block's insertion delay.
-The figures of record are the insertion checks of run 30 (``make insertion``
-and ``make insertion-revb``), on the extracted tree at SS: the latest
-arrival at any register or macro clock pin, counted from the ``clk`` pin.
-The models give their own clock tree path on ``clk``, and the flat timing
-of run 31 gives the arrival of ``s_axi_aclk`` at its pin, counted from the
-``clk`` edge at the top port with the driver of the constraints.
+The figures of record are the insertion checks of runs 42 and 45 (``make
+insertion`` and ``make insertion-revb``), on the extracted tree at SS: the
+latest arrival at any register or macro clock pin, counted from the ``clk``
+pin. The models give their own clock tree path on ``clk``, and the flat
+timing of run 47 gives the arrival of ``s_axi_aclk`` at its pin, counted
+from the ``clk`` edge at the top port with the driver of the constraints.
+Release 1.0's figures stand beside them; the tree of 1.1 is built with the
+same settings on the new placement.
 
-========================================= ============= ============= =====
-Figure                                    SS            FF            Run
-========================================= ============= ============= =====
-Insertion, ``clk``, A and B               320.2 ps      \-            30
-Insertion, ``clk_axi``, A and B           204.9 ps      \-            30
-Mean arrival at the ``clk`` registers     304.9 ps      \-            30
-Clock tree path of the models, A and B    301.6 ps      195.6 ps      31
-``s_axi_aclk`` at its pin, A, early, late 195.7, 229.2  97.9, 113.6   31
-``s_axi_aclk`` at its pin, B, early, late 195.7, 229.2  97.9, 113.6   31
-========================================= ============= ============= =====
+========================================= ============= ============= ======= ============================
+Figure                                    SS            FF            Run     Release 1.0 (runs 30, 31)
+========================================= ============= ============= ======= ============================
+Insertion, ``clk``, A and B               332.1 ps      \-            42, 45  320.2 ps
+Insertion, ``clk_axi``, A and B           209.4 ps      \-            42, 45  204.9 ps
+Mean arrival at the ``clk`` registers     317.5 ps      \-            42, 45  304.9 ps
+Clock tree path of the models, A and B    314.0 ps      200.6 ps      47      301.6 ps, 195.6 ps
+``s_axi_aclk`` at its pin, A, early, late 198.5, 232.2  99.1, 114.8   47      195.7, 229.2; 97.9, 113.6
+``s_axi_aclk`` at its pin, B, early, late 198.5, 232.2  99.1, 114.8   47      as revision A
+========================================= ============= ============= ======= ============================
 
 Revision B keeps revision A's clock-tree cells where they are
 (specification, Revision B), and its insertion check reads the same figures
-to 0.1 ps.
+to 0.1 ps (runs 42 and 45).
 
 In scan shift, ``scan_mode`` selects ``clk`` itself for ``clk_axi``, and
 ``s_axi_aclk`` follows ``clk`` at 10 ns.
@@ -198,7 +205,11 @@ registers, and the AXI ports from ``s_axi_aclk`` at its pin. In the SDC
 views each budget on ``clk`` names the register that stood nearest that mean
 at SS, and the same register serves both corners. Its clock arrives at
 these times after the ``clk`` edge at the top port (early and late, ps,
-run 31, the flat block in OpenSTA):
+run 47, the flat block in OpenSTA). Release 1.0 named another register,
+``u_store/u_bank1/u_fifo/g_entry[1].entry_data[301]``, at 271.2, 319.8 ps
+(SS) and 170.9, 200.4 ps (FF). The clock's mean arrival at the registers
+rose from 304.9 to 317.5 ps with 1.1's tree, and the budgets, which count
+from it, moved with it.
 
 .. list-table::
    :header-rows: 1
@@ -209,20 +220,21 @@ run 31, the flat block in OpenSTA):
      - SS
      - FF
    * - A
-     - ``u_store/u_bank1/u_fifo/g_entry[1].entry_data[301]``
-     - 271.2, 319.8
-     - 170.9, 200.4
+     - ``u_ingress/u_tail_table/g_entry[40].state_register[34]``
+     - 282.0, 335.4
+     - 177.5, 209.8
    * - B
      - the same register
-     - 271.2, 319.8
-     - 170.9, 200.4
+     - 282.0, 335.4
+     - 177.5, 209.8
 
 A top times the block in one of two ways.
 
 - Flat, with the netlist, the SPEF of the corner and the functional SDC. On
-  revision A, run 31 read SS setup +61.4 ps and FF hold +8.3 ps in OpenSTA
-  (worst of the block), where the sign-off of run 30 read +76.6 ps and
-  +5.4 ps on its own extraction. The constraints need propagated clocks,
+  revision A, run 47 read SS setup +70.8 ps and FF hold +8.1 ps in OpenSTA
+  (worst of the block), where the sign-off of run 42 read +87.4 ps and
+  +8.4 ps on its own extraction. On revision B it read +38.0 ps and +8.1 ps,
+  where the sign-off of run 45 read +39.8 ps and +8.4 ps. The constraints need propagated clocks,
   which they set, and the port drivers, which they hold.
 - With the timing models, as one cell. The budgets then move to the ``clk``
   pin: the late or early arrival above is added to each input budget and
@@ -239,11 +251,13 @@ corners of one OpenSTA session, the fast corner takes slow delays on part
 of the clock path and hides hold misses (run 23 read the AXI inputs' FF hold
 at -58.2 ps that way).
 
-Run 31 timed the models of each revision in this way (``make
-views-timing``) and compared them port by port with the flat block and with
-the sign-off of the same layout (run 30). Worst slack of each group in ps,
-functional mode; the tables are printed by ``scripts/port_table.py`` from the
-comparison lines of the timing logs.
+Run 47 (``make views`` and ``make views-timing`` at 0375208 on the
+databases of runs 42 and 45) timed the models of each revision in this way
+and compared them port by port with the flat block and with the sign-off of
+the same layout (runs 42 and 45). Run 44 had read the same tables on the
+same layouts. Worst slack of each group in ps, functional mode; the tables
+are printed by ``scripts/port_table.py`` from the comparison lines of the
+timing logs.
 
 Revision A:
 
@@ -259,82 +273,82 @@ Revision A:
      - FF hold, flat
      - FF hold, sign-off
    * - ``in_data``
-     - +162.7
-     - +162.1
-     - +164.5
-     - +14.4
-     - +14.4
-     - +10.3
-   * - ``in_valid``
-     - +161.4
-     - +160.8
+     - +179.7
+     - +179.2
      - +159.6
-     - +26.6
-     - +26.7
-     - +24.4
+     - +14.9
+     - +14.7
+     - +11.8
+   * - ``in_valid``
+     - +127.6
+     - +127.0
+     - +128.8
+     - +22.8
+     - +22.6
+     - +18.8
    * - ``in_voq``
-     - +224.9
-     - +224.5
-     - +226.6
-     - +21.5
-     - +19.3
-     - +17.0
+     - +215.0
+     - +214.5
+     - +226.9
+     - +17.4
+     - +17.1
+     - +10.7
    * - ``in_sop``, ``in_eop``, ``in_empty``
-     - +205.5
-     - +204.8
-     - +220.9
-     - +17.8
-     - +15.9
-     - +14.1
-   * - ``in_ready``
-     - +214.0
-     - +214.1
-     - +216.7
-     - +101.2
-     - +100.8
-     - +101.9
-   * - ``eg_*``
-     - +167.9
-     - +167.9
-     - +168.1
-     - +52.8
-     - +52.4
-     - +53.5
-   * - ``req_ready``, ``gnt_*``
-     - +177.0
-     - +176.6
-     - +182.0
-     - +25.5
-     - +25.3
-     - +23.0
-   * - ``req_valid``, ``req_data``
-     - +217.3
-     - +217.4
      - +221.1
-     - +75.8
-     - +75.4
-     - +77.2
+     - +220.5
+     - +222.9
+     - +17.7
+     - +17.2
+     - +11.5
+   * - ``in_ready``
+     - +173.9
+     - +174.1
+     - +175.5
+     - +120.6
+     - +120.3
+     - +121.9
+   * - ``eg_*``
+     - +171.1
+     - +171.3
+     - +172.5
+     - +50.7
+     - +50.5
+     - +51.5
+   * - ``req_ready``, ``gnt_*``
+     - +162.8
+     - +162.2
+     - +163.6
+     - +23.6
+     - +23.4
+     - +18.0
+   * - ``req_valid``, ``req_data``
+     - +179.0
+     - +179.0
+     - +180.3
+     - +84.5
+     - +84.3
+     - +85.0
    * - ``s_axi_*`` inputs
-     - +537.6
-     - +559.4
-     - +568.5
-     - +10.4
-     - +20.7
-     - +20.2
+     - +541.2
+     - +563.4
+     - +572.3
+     - +14.2
+     - +24.5
+     - +23.7
    * - ``s_axi_*`` outputs
-     - +646.7
-     - +669.4
-     - +673.4
-     - +33.9
-     - +43.9
-     - +43.1
+     - +649.2
+     - +672.0
+     - +675.8
+     - +34.3
+     - +44.4
+     - +44.0
    * - ``scan_in``, ``scan_out``
-     - +103.6
-     - +103.4
-     - +115.5
-     - +21.4
-     - +21.3
-     - +20.9
+     - +122.0
+     - +121.5
+     - +128.5
+     - +14.9
+     - +14.6
+     - +13.2
 
 Revision B:
 
@@ -350,115 +364,113 @@ Revision B:
      - FF hold, flat
      - FF hold, sign-off
    * - ``in_data``
-     - +73.7
-     - +73.1
-     - +73.2
-     - +14.4
-     - +14.4
-     - +10.3
+     - +90.7
+     - +90.2
+     - +70.6
+     - +14.9
+     - +14.7
+     - +11.8
    * - ``in_valid``
-     - +72.4
-     - +71.8
-     - +68.3
-     - +26.6
-     - +26.7
-     - +24.4
+     - +38.6
+     - +38.0
+     - +39.8
+     - +22.8
+     - +22.6
+     - +18.8
    * - ``in_voq``
-     - +135.9
-     - +135.5
-     - +135.4
-     - +21.5
-     - +19.3
-     - +17.0
+     - +126.0
+     - +125.5
+     - +137.9
+     - +17.4
+     - +17.1
+     - +10.7
    * - ``in_sop``, ``in_eop``, ``in_empty``
-     - +116.5
-     - +115.8
-     - +129.6
-     - +17.8
-     - +15.9
-     - +14.1
+     - +132.1
+     - +131.5
+     - +133.9
+     - +17.7
+     - +17.2
+     - +11.5
    * - ``in_ready``
-     - +214.0
-     - +214.1
-     - +219.0
-     - +101.2
-     - +100.8
-     - +101.9
+     - +173.9
+     - +174.1
+     - +175.5
+     - +120.6
+     - +120.3
+     - +121.9
    * - ``eg_*``
-     - +168.0
-     - +168.0
-     - +170.4
-     - +52.8
-     - +52.4
-     - +53.5
+     - +171.1
+     - +171.3
+     - +172.5
+     - +50.7
+     - +50.5
+     - +51.5
    * - ``req_ready``, ``gnt_*``
-     - +42.2
-     - +41.9
-     - +30.9
-     - +32.5
-     - +32.5
-     - +30.7
+     - +54.3
+     - +53.8
+     - +52.2
+     - +24.9
+     - +24.7
+     - +22.6
    * - ``req_valid``, ``req_data``
-     - +87.5
-     - +87.6
-     - +95.4
-     - +79.5
-     - +79.1
-     - +79.4
+     - +79.9
+     - +79.9
+     - +74.4
+     - +82.2
+     - +81.9
+     - +83.0
    * - ``s_axi_*`` inputs
-     - +537.6
-     - +559.4
-     - +568.5
-     - +10.4
-     - +20.7
-     - +20.2
+     - +541.2
+     - +563.4
+     - +572.3
+     - +14.2
+     - +24.5
+     - +23.7
    * - ``s_axi_*`` outputs
-     - +646.7
-     - +669.4
-     - +673.4
-     - +33.9
-     - +43.9
-     - +43.1
+     - +649.2
+     - +672.0
+     - +675.8
+     - +34.3
+     - +44.4
+     - +44.0
    * - ``scan_in``, ``scan_out``
-     - +103.6
-     - +103.4
-     - +113.2
-     - +21.4
-     - +21.3
-     - +20.9
+     - +122.0
+     - +121.5
+     - +128.5
+     - +14.9
+     - +14.6
+     - +13.2
 
-On every ``clk`` port but one the models stay within 3.0 ps of the flat
-block, in both revisions. The exception is ``in_voq[1]``: its port net runs
-86 um from the pin to its first inverter, with 1.23 kOhm and 17.6 fF
-of wire, and the model carries that wire only as 18.2 fF of pin
-capacitance. Its hold reads 75.5 ps on the models at SS against 69.2 ps
-flat and 65.9 ps at sign-off, and 24.6 ps at FF against 19.3 ps and
-17.0 ps; ``make views-timing`` fails on it, since it allows the models 5 ps
-over the flat block. The flat figure itself depends on how the timer
-reduces that net: a probe in run 31 read the same path at SS with
-OpenSTA's delay calculators as 69.2 ps (dmp_ceff_elmore, the default),
-75.0 ps (arnoldi) and 76.3 ps (dmp_ceff_two_pole), and at FF as 19.3,
-18.3 and 23.2 ps. A top that times the block with the models should take
-10 ps off the hold slack of ``in_voq[1]``, which leaves it above +7 ps at
-FF, or time that pin flat.
+On every ``clk`` port the models stay within 1.7 ps of the flat block at SS
+and 0.8 ps at FF, in both revisions, and ``make views-timing`` passes on
+both (runs 44 and 47). Release 1.0's models read ``in_voq[1]``'s hold 6.3 ps above
+the flat block, because that pin's port net ran 86 um to its first inverter
+and the model kept only its capacitance. In 1.1 every port's first or last
+cell stands next to its pin (the longest port net is 1.8 um, run 41), so the
+wire lies inside the model's arcs; ``in_voq`` reads 53.6 ps of SS hold on
+the models against 52.8 ps flat and 42.9 ps at sign-off, and 17.4 ps at FF
+against 17.1 ps and 10.7 ps.
 
-The AXI ports read 22 to 28 ps (SS) and 10 to 13 ps (FF) less on the
+The AXI ports read 22 to 26 ps (SS) and 10 to 11 ps (FF) less on the
 models, because the clock path that ``s_axi_aclk`` shares with ``clk_axi``
 earns no reconvergence credit once it is cut at the pin; that errs on the
-safe side. The models and the flat block differ from the sign-off by up to 18.4 ps at a port
-at SS and 10.1 ps at FF, because the sign-off extracts with its own settings
-and picks its reference register per corner. The top's margins should cover
+safe side. The models and the flat block differ from the sign-off by up to
+33.0 ps at a port at SS (``in_data`` setup, where the sign-off reads less)
+and 12.6 ps at FF, because the sign-off extracts with its own settings and
+picks its reference register per corner. The top's margins should cover
 that spread.
 
 Test
 ----
 
 Scan is full mux-D in 16 chains, from ``scan_in[k]`` to ``scan_out[k]``.
-Run 30 stitched 19,778 flops, 1,236 or 1,237 a chain, in both revisions,
-with ``scan_en`` on the test enable of all 179 clock gates. The reset
-synchronizers and the clock divider are outside the chains. A lockup latch
-joins the ``clk`` and ``clk_axi`` parts where a chain crosses between them;
-run 30's chains need one (``scan_lockup_7``).
+Run 42 stitched 19,778 flops, 1,236 or 1,237 a chain, as release 1.0 did,
+in both revisions, with ``scan_en`` on the test enable of all 179 clock
+gates. The reset synchronizers and the clock divider are outside the chains.
+A lockup latch joins the ``clk`` and ``clk_axi`` parts where a chain crosses
+between them; run 42's chains need one (``scan_lockup_7``). Within each
+chain the flops follow the clock tree's leaves, so the order differs from
+release 1.0's.
 
 ================ ===== ===================================================
 Pin              Width Function
@@ -483,12 +495,13 @@ SS and FF. Every figure that passes through a macro is therefore an
 estimate, with 10% of derate on the macros' own delays in place of real
 corners:
 
-- the models' minimum period (828.2 ps at SS and 485.4 ps at FF in both
-  revisions, run 31) and
+- the models' minimum period (819.2 ps at SS and 493.4 ps at FF in both
+  revisions, run 47; release 1.0: 828.2 and 485.4 ps) and
   every register-to-register slack inside the block,
 - the block's share of the IR limit, which rests on the specification's
   macro powers,
-- the sign-off's power figure (109.4 mW in both revisions, run 30).
+- the sign-off's power figure (109.4 mW in both revisions, runs 42 and 45;
+  release 1.0 read 109.4 mW too, run 30).
 
 The port figures do not pass through a macro, since every input meets a flop
 first and every output leaves a flop. Insertion delays, pin positions and
