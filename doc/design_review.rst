@@ -75,7 +75,8 @@ specification, the models and the RTL were written.
        root, outside the balancing.
      - insertion script ``flow/insertion.tcl``: in run 30, ``clk_axi``
        204.9 ps and ``clk`` 320.2 ps at SS on the extracted final database of
-       both revisions
+       both revisions; in release 1.1 (runs 42 and 45), 209.4 ps and
+       332.1 ps
    * - R8
      - high
      - ``s_axi_rready`` high with ``rvalid``. With every input registered,
@@ -91,7 +92,7 @@ specification, the models and the RTL were written.
      - Only the read register and hold buffers stay in the channel. The FIFOs
        sit in the middle band at the channel mouths.
      - channel keep-out check of ``flow/check_floorplan.tcl`` (each channel
-       holds its 513 read register cells alone, run 30). The read registers'
+       holds its 513 read register cells alone, runs 30 and 42). The read registers'
        long output wires broke the slew limit at 27 pins in run 12, which the
        ECO stage mends (run 14)
    * - R10
@@ -100,8 +101,8 @@ specification, the models and the RTL were written.
        its M6 tracks.
      - Bank 0's read data is ORed into bank 1's at bank 1's slice, and bank
        2's into bank 3's.
-     - global-route congestion map of run 30 (doc/images/congestion.png):
-       no overflow. The gcell edges over the capacity less its 30%
+     - global-route congestion map of run 30, and of run 42 in release 1.1
+       (doc/images/congestion.png): no overflow. The gcell edges over the capacity less its 30%
        adjustment gather along the middle band's edges beside the macro
        rows and between x 200 and 240 um, where the read data meets; all of
        them still have free tracks
@@ -206,7 +207,10 @@ specification, the models and the RTL were written.
      - port timing of both revisions (revision A placed, run 02). At sign-off
        in run 30, ``in_valid`` reads +159.6 ps at SS in revision A and
        +68.3 ps in revision B, the third least port slack there after
-       ``gnt_voq[2]`` and ``gnt_voq[1]``, not most of 444 ps
+       ``gnt_voq[2]`` and ``gnt_voq[1]``, not most of 444 ps. In release
+       1.1 (runs 42 and 45) it reads +128.8 ps and +39.8 ps, the least
+       port slack of revision B (runs/, record of runs 45 to 47, has the
+       path against 1.0's)
    * - O8
      - medium
      - own: both resets from power-up at their minimum lengths. The core runs

@@ -1336,7 +1336,7 @@ technology LEF.
 - The south window is the tightest. Its 150 pins at a spacing of two tracks
   (0.096 um) take 14.4 um of the 20 um and leave the M5 straps their tracks.
   The placer orders the pins inside the window, and ``clk`` lands at
-  x = 160.1 um, 4.5 um east of the centre of the south edge in run 30
+  x = 160.1 um, 4.5 um east of the centre of the south edge in runs 30 and 42
   (168.1 um in run 18), not at the window's west end as first planned. The
   pin order file of the hand-off views is the order of record.
 
@@ -1469,6 +1469,16 @@ measured them at sign-off:
   register, +30.9 ps at SS: its input buffer, an HB1xp67, now drives the
   wire from the north pin with a 231 ps edge. ``req_ready`` reads
   +119.9 ps.
+
+Release 1.1 places each port's first or last cell next to its pin. Run 45
+measured revision B on that layout at sign-off:
+
+- The ECO moved 25 cells, the buffers of the 25 pins, and added, resized
+  or swapped none (0.04% of 68,487).
+- The tightest revision B path is ``in_valid`` into the skid buffer's clock
+  gate enable, +39.8 ps at SS; ``in_data`` reads +70.6 ps and the request
+  and grant inputs +52.2 ps at least (run 47's port tables in the Beira-VOQ
+  integration note, section Timing).
 
 Test
 ----
