@@ -12,7 +12,9 @@ internal design in the Beira-VOQ specification.
 
 This note is of release 1.1. There are two revisions, both signed off in
 release 1.1: revision A in run 42 (``make signoff-a`` from a clean clone)
-and revision B in run 45 (``make signoff-b``). Revision A is the block as ``make`` builds it. Revision B is an
+and revision B in run 45 (``make signoff-b``), and both again with the
+sign-off command's release bars in run 46 (``make release`` from a clean
+clone of 0375208, with the same final databases). Revision A is the block as ``make`` builds it. Revision B is an
 ECO on revision A's routed database that moves the 25 request and grant pins
 to the north edge and meets tighter budgets on the ingress and credit ports
 (specification, Revision B). Run 47 built the hand-off views of both

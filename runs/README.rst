@@ -471,3 +471,36 @@ fill and decap cells. Each run's record is beside this file.
      - 0
      - 12,070
      - 68,487
+   * - 45
+     - bf414ea, 2712985
+     - 48
+     - make signoff-b on run 42's revision A: SIGNOFF PASS, 29 passed, our own checks 7 of 7; revision B's figures recorded
+     - +37.8 (sign-off +39.8)
+     - 0
+     - +8.1 (sign-off +8.4)
+     - 0
+     - 0
+     - 12,070
+     - 68,487
+   * - 46
+     - bf414ea, 0375208
+     - 48
+     - make release from a clean clone: SIGNOFF PASS on both configurations with the release bars (A 30 passed, faults 7 of 7, record 20 of 20; B 30 passed, record 20 of 20), our own checks 10 of 10 and 7 of 7
+     - +87.4 (A), +39.8 (B), sign-off
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 12,070
+     - 68,487
+   * - 47
+     - bf414ea, 0375208
+     - 48
+     - make views and views-timing on the databases of runs 42 and 45: both revisions pass within 5 ps
+     - +70.8 (flat, A), +38.0 (flat, B)
+     - 0
+     - +8.1 (flat)
+     - 0
+     - 0
+     - \-
+     - 68,487

@@ -10,29 +10,27 @@ divided by two.
 
 <img src="doc/images/layout.png" width="480" alt="Routed layout of revision A">
 
-*Revision A as signed off in run 30: standard cells in blue (registers dark, buffers and inverters grey), macros in sand, M8 and M9 power straps in teal and rose, and the ports coloured by interface. Revision B moves the 25 request and grant pins from the east edge to the east end of the north edge.*
+*Revision A of release 1.1 as signed off in run 42: standard cells in blue (registers dark, buffers and inverters grey), macros in sand, M8 and M9 power straps in teal and rose, and the ports coloured by interface. Revision B moves the 25 request and grant pins from the east edge to the east end of the north edge.*
 
 The picture is drawn by `make final` from the routed DEF; the congestion
-map of its global route is doc/images/congestion.png. Both are of run 30
-(see runs/).
+map of its global route is doc/images/congestion.png. Both are of run 42,
+whose final DEF has the same checksum as run 41's (see runs/).
 
-**Status: release 1.0, both revisions signed off** (commit 86f7690; release
-note [doc/release_1.0.rst](doc/release_1.0.rst)). Release 1.1 is in work: the
-flow from commit 1a47979 on places the port cells at their pins and 68,487
-cells in all (run 41, against 74,926). Revision A of that flow passed `make
-signoff-a` from a clean clone (run 42: SIGNOFF PASS, 29 passed, and our own
-checks), with cell area 12,070 um², power 109.38 mW, setup +87.4 ps and
-hold +8.4 ps. Revision B's whole sign-off and 1.1's release bars have not run
-yet. The
-table below gives 1.0's figures. `make signoff` from a
-clean checkout at 9bfecd9 with an empty build folder (run 30) rebuilt every
-stage to GDS, built revision B from revision A's final database, and ended
-in SIGNOFF PASS for both configurations, with every check of our own
-passing beside them. The sign-off command's release bars passed on each
-configuration from a clean clone: revision A in run 32 (`make signoff-a
-SIGNOFF_FLAGS=--release` at fd24f8a), revision B in run 33 (`make
-signoff-b SIGNOFF_FLAGS=--release` at 16eca01). The RTL is
-frozen with the die fixed at 311.31 x 259.74 um (80,860 um²), as the
+**Status: release 1.1, both revisions signed off** (release note
+[doc/release_1.1.rst](doc/release_1.1.rst); release 1.0 is commit 86f7690,
+note [doc/release_1.0.rst](doc/release_1.0.rst); the repository has no
+tags). Release 1.1 keeps 1.0's frozen RTL, outline, pins, macro places and
+clock structure, and changes the layout flow from placement on: each port's
+first or last cell stands next to its pin, hold is repaired by endpoint
+class, and the scan chains follow the clock tree. `make release` from a clean
+checkout of 0375208 with an empty build folder (run 46) rebuilt every stage
+to GDS, built revision B from revision A's final database, and ended in
+SIGNOFF PASS on both configurations with the sign-off command's release
+bars, with every check of our own passing beside them. Release 1.1 is the
+commit that lands this note; the commits after 0375208 change documents,
+run records and the layout pictures only, none of them an input of the
+flow, the views or the design's checks. The RTL
+is frozen with the die fixed at 311.31 x 259.74 um (80,860 um²), as the
 specification's RTL freeze section states. What stays open is listed below.
 
 ## Targets and results
@@ -40,39 +38,62 @@ specification's RTL freeze section states. What stays open is listed below.
 Revision A is the block as built by `make`; revision B is the ECO script in
 eco/ on revision A's routed database, with the request and grant pins on the
 north edge and tighter port budgets (specification, Revision B). Every
-figure is from run 30 at 9bfecd9 unless the source says otherwise.
+figure is release 1.1's, from the runs that the source names; release 1.0's
+figure (run 30 at 9bfecd9) stands beside it in brackets where it changed.
+Run 42 is `make signoff-a` in a clean clone of f0fd3b2, run 45 `make
+signoff-b` at 2712985 on run 42's revision A, run 47 `make views` and `make views-timing` of both at 0375208, and
+run 46 `make release` in a clean clone of 0375208.
 
 | Target | Limit | Revision A | Revision B | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | `make signoff`, run 30 |
-| Setup at SS, 5% OCV, 25 ps uncertainty | 889 ps, slack >= 0 | +76.6 ps (func), +4,670 ps (shift) | +30.9 ps (func, at `gnt_voq[2]`), +4,670 ps (shift) | sign-off slack |
-| Hold at FF and SS, 10 ps uncertainty | slack >= 0 | +5.4 ps at FF, both modes | +5.4 ps at FF, both modes | sign-off slack |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (run 42); with the release bars, 30 passed (run 46) | SIGNOFF PASS, 29 passed (run 45); with the release bars, 30 passed (run 46) | `make signoff-a`, `make signoff-b`; `make release` |
+| Setup at SS, 5% OCV, 25 ps uncertainty | 889 ps, slack >= 0 | +87.4 ps func (1.0: +76.6), +4,655.9 ps shift (+4,670) | +39.8 ps func, at `in_valid` (1.0: +30.9 at `gnt_voq[2]`), +4,655.9 ps shift (+4,670) | sign-off slack |
+| Hold at FF and SS, 10 ps uncertainty | slack >= 0 | +8.4 ps at FF, both modes (1.0: +5.4) | +8.4 ps at FF, both modes (1.0: +5.4) | sign-off slack |
 | Slew, capacitance, fanout | Liberty's | no pin over | no pin over | sign-off electrical |
-| Port budgets | interface specification, Port timing | met; least port slack `in_valid` +159.6 ps (SS setup), `in_data` +10.3 ps (FF hold) | met, 1,287 port delays within revision B's budgets; least port slack `gnt_voq` +30.9 ps (SS setup), `in_data` +10.3 ps (FF hold) | sign-off slack and clocks; `make revb-targets` for revision B |
-| Clock port skew, `clk` | 44.5 ps | 16.9 ps at SS | 16.9 ps at SS | sign-off clocks |
+| Port budgets | interface specification, Port timing | met; least port slack `scan_in` +128.5 ps and `in_valid` +128.8 ps (SS setup; 1.0: `in_valid` +159.6), `in_voq` +10.7 ps (FF hold; 1.0: `in_data` +10.3) | met, 1,287 port delays within revision B's budgets; least port slack `in_valid` +39.8 ps (SS setup; 1.0: `gnt_voq[2]` +30.9), `in_voq` +10.7 ps (FF hold; 1.0: `in_data` +10.3) | sign-off slack (run 47's views-timing tables in the integration note, section Timing); `make revb-targets` for revision B |
+| Clock port skew, `clk` | 44.5 ps | 11.7 ps at SS (1.0: 16.9) | 11.7 ps at SS (1.0: 16.9) | sign-off clocks |
 | Ingress rate, sustained | >= 98% | 99.92% | same RTL | sign-off bench, goals |
 | Egress rate, sustained | >= 98% | 99.68% | same RTL | sign-off bench, goals |
 | Conflict stalls | < 2% of ingress cycles | 0.08% | same RTL | sign-off bench, goals |
 | Grant to first beat | <= 8 cycles | 5 | same RTL | sign-off bench, goals |
-| Insertion delay, clk / clk_axi | 350 / 420 ps | 320.2 / 204.9 ps at SS, extracted | 320.2 / 204.9 ps, as revision A | `make insertion`, `make insertion-revb` |
-| SLVT share of cells | <= 25% | 3.1% of 74,926 cells | 3.1% of 74,926 cells | `make targets`; revision B from `make revb-targets` |
+| Insertion delay, clk / clk_axi | 350 / 420 ps | 332.1 / 209.4 ps at SS, extracted (1.0: 320.2 / 204.9) | 332.1 / 209.4 ps, as revision A (1.0: 320.2 / 204.9) | `make insertion`, `make insertion-revb` |
+| SLVT share of cells | <= 25% | 3.4% of 68,487 cells (1.0: 3.1% of 74,926) | 3.4% of 68,487 cells (1.0: 3.1% of 74,926) | `make targets`; revision B from `make revb-targets` |
 | Outline | about 1.2:1 at 46%; goal 80,850 to 80,870 um² | die 311.31 x 259.74 um (80,860 um²), 1.199:1, 46.0% at the floorplan | same outline (frozen) | `make targets`, sign-off goals and frozen |
-| Changed standard cells against revision A | revision B: at most 4% | \- | 25 of 74,926 (0.03%): the 25 pins' buffers moved, none added, resized, swapped or removed | `make revb-targets` |
+| Changed standard cells against revision A | revision B: at most 4% | \- | 25 of 68,487 (0.04%): the 25 pins' buffers moved, none added, resized, swapped or removed | `make revb-targets` |
 | Static IR drop per rail | <= 2% | 0.97% VDD (6.8 mV), 0.91% VSS, ideal supplies on the M9 pins | 0.97% VDD, 0.91% VSS | sign-off ir |
-| Power (estimate, TT, workload) | \- | 109.4 mW | 109.4 mW | sign-off power |
+| Placed standard cells | release 1.1: at most 68,500, layout-added cells down by 30% | 68,487 (1.0: 74,926), within 68,500; 53,230 from synthesis; hold cells 3,082 (9,394). Cells added by layout: 15,257 beyond synthesis (1.0: 21,696), 29.7% fewer, short of the 30% (29.0% by the breakdown's count, 15,921 against 22,422) | 68,487 | `make targets`, sign-off size; breakdown in runs/ (records of run 34 and of runs 34 to 44) |
+| Cell area | release 1.1: below 1.0's | 12,070.4 um² (1.0: 12,448.9) | 12,070.4 um² (1.0: 12,448.9) | sign-off record |
+| Power (estimate, TT, workload) | release 1.1: below 1.0's | 109.38 mW (1.0: 109.42) | 109.39 mW (1.0: 109.42) | sign-off power |
+| Wire length | \- | 1.497 m (1.0: 1.529 m) | 1.497 m (1.0: 1.530 m) | sign-off record |
 | Coverage | 90% lines and branches | 100% of lines, 98.8% of branches (320 of 324) | same RTL | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | same RTL | sign-off mutants |
 | Equivalence of the final netlist with the RTL | proof | proved, unknowns free (exit 0); sign-off equiv and rtl pass | proved (exit 0); sign-off equiv and rtl pass | `make equivalence-final`, `equivalence-revb` |
 | Scan chains | 16, balanced to one flop | 1,236 to 1,237 flops, all shift clean | the same 16 chains, all shift clean | `make scan-chains`, `scan-flush` |
 | No unknown control output after reset | four-state simulation | none, RTL and final netlist, both resets at their minimums | none, final netlist | `make reset-x` |
 | Tags 48 to 63 | dropped and counted, no unknown | 68 bad first beats, 129 dropped grants, no unknown output (final netlist) | same netlist logic (proved) | `make bad-tags-gate` |
-| Placed cells | about 50,000 estimated, corrected to about 68,500 (specification, Planned size) | 74,926 (53,230 from synthesis) | 74,926 | `make targets`, sign-off size |
-| Release bars | `signoff run --release` | SIGNOFF PASS, 30 passed, faults 7 of 7, record 20 of 20 (run 32) | SIGNOFF PASS, 30 passed, record 20 of 20; no fault is listed for revision B (run 33) | `make signoff-a` and `make signoff-b` with `SIGNOFF_FLAGS=--release` |
+| Hand-off models against the flat block | `make views-timing`: models at most 5 ps above flat | passes; `clk` ports within 1.7 ps at SS, 0.8 ps at FF (1.0: fails, `in_voq[1]` 6.3 ps) | passes, the same (1.0: fails) | `make views-timing`, runs 44 and 47 |
+| Release bars | `signoff run --release` | SIGNOFF PASS, 30 passed, faults 7 of 7, record 20 of 20 (run 46) | SIGNOFF PASS, 30 passed, record 20 of 20; no fault is listed for revision B (run 46) | `make release`, run 46 |
+
+What 1.1 gained and gave up against 1.0, from the rows above: 6,439 fewer
+placed cells (8.6%; the cells that layout added beyond synthesis fell
+29.7%, short of the issue's 30%, and hold cells by 6,312), 378.5 um² less cell area (3.0%), 2.1% less wire, and
+0.03 mW less power. Worst setup slack rose by 10.8 ps in revision A and
+8.9 ps in revision B, and worst hold by 3.0 ps. Given up: 11.9 ps
+of clock insertion (17.9 ps left to the 350 ps limit, where 1.0 left 29.8),
+and port slack: at SS setup `in_valid` lost 30.8 ps in revision A and
+28.5 ps in revision B, the outputs `in_ready` 41.2 ps and
+`req_valid`/`req_data` 40.8 ps (21.0 ps in revision B); at FF hold
+`scan_in` lost 7.7 ps and `in_voq` 6.3 ps. Probes of `in_valid` and
+`in_ready` put their loss on the clock's later arrival (the input budgets
+start later, and `in_ready`'s flop launches later) and on the cells that
+repair chose on those paths. `req_valid`'s own path read the same slack in
+both releases, and the pin that sets its group's loss was not traced; the
+other groups were not probed (runs/, record of runs 45 to 47). Every port keeps its budget (the integration note, section Timing, has the tables).
 
 The bench figures are the sign-off bench check's, from a random start; the
 RTL is the same in both revisions. runs/ has the table of every run that
 decided something. runs/signoff.csv holds revision A's figures of run 42
-(the 1.1 flow) and revision B's of run 30. The fakeram
+and revision B's of run 45. The fakeram
 timing views are typical-only, so every figure that involves a macro is an
 estimate. The block is flat, so the sign-off command's timing is already
 flat timing of the whole block.
@@ -93,12 +114,13 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `make cts`, `route`, `eco`, `final`, `gds` | Clock tree, routing, the ECO stage on the routed design, the final database with its DEF, IR estimate and pictures, and the GDS |
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make signoff` | Both revisions in turn. Revision A: every stage to GDS, the whole sign-off command in both modes (it records runs/signoff.csv), and beside it our own checks (floorplan and scan, insertion, outline and SLVT share, scan chains and shift, four-state reset, bad tags in four states, the proof of the final netlist, the proof of the commit tracker's room). Revision B: built from revision A's final database, the sign-off command on its own configuration, the proof of its netlist, its scan chains and shift, the four-state reset, and its own port budgets and changed cells |
-| `make release` | `make signoff` with the sign-off command's release bars on both configurations: the faults of our own checks that need a layout are planted too (revision A's configuration lists them; revision B's lists none), and an open item fails. Runs 32 and 33 ran it one configuration at a time |
+| `make release` | `make signoff` with the sign-off command's release bars on both configurations: the faults of our own checks that need a layout are planted too (revision A's configuration lists them; revision B's lists none), and an open item fails. Run 46 ran it for release 1.1; runs 32 and 33 ran 1.0's one configuration at a time |
 | `make revb` | Revision B, the ECO script in eco/ on revision A's final database, into build/revb |
-| `make views` | The hand-off views of each revision in build/views/a and build/views/b: database, DEF, GDS, netlist, abstract LEF, pin order, an SDC for each mode, and a timing model and SPEF for SS and FF, each corner in a session of its own (specification, Hand-off views); `make views-timing` times them against the sign-off's port slacks after `make signoff` (it fails on both revisions, see Open items) |
+| `make views` | The hand-off views of each revision in build/views/a and build/views/b: database, DEF, GDS, netlist, abstract LEF, pin order, an SDC for each mode, and a timing model and SPEF for SS and FF, each corner in a session of its own (specification, Hand-off views); `make views-timing` times them against the sign-off's port slacks after `make signoff` (it passes on both revisions of 1.1, run 47; it failed on 1.0's) |
 | `make scan-flush`, `reset-x`, `bad-tags-gate`, `insertion`, `insertion-revb`, `targets`, `revb-targets` | Our own checks one at a time (tb/gate/README.rst) |
 | `make prove-commit-room` | The k-induction proof that the commit tracker never fills (outside CI, tb/README.rst) |
 | `make spread` | Flow against sign-off slack at every endpoint, after a sign-off run (specification, Repair margins) |
+| `make breakdown`, `make estimate-spread` | The final database's cells by the stage that added them and their role, with hold chains by endpoint class; every endpoint's slack on placement and global-route estimates against the flow's extraction (runs/, record of run 34) |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt by make.
 
@@ -117,24 +139,36 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 Nothing is on signoff/pending: every check of the sign-off command and of
 our own passes on both revisions. These weaknesses stay listed.
 
+- Power is below 1.0's by 0.04 mW only (109.38 against 109.42 mW, run 42).
+  Of it the macros take 66.8 mW at the powers that the limits give them,
+  the clock 8.1 mW, sequential cells 15.4 mW, combinational cells 19.0 mW
+  and leakage 1.6 mW (run 41); the cells that 1.1 took out were mostly small
+  delay cells that switch little. A power recovery at global route with the
+  delay cells barred was taken back by the repair itself (run 43). Lower
+  power needs changes on the clock tree and the flops, which 1.1 did not
+  make.
+- The cell target of 68,500 is met by 13 cells (68,487), but the cells that
+  layout added fell 29.7% (placed less synthesized cells, 15,257 against
+  21,696) or 29.0% by the breakdown's count (15,921 against 22,422), short
+  of the 30% that the target names beside it. Placing without the placer's own repairs saved about
+  3,400 more cells, but the tree then read 349.2 ps of insertion against
+  the 350 ps limit and global routing did not converge (runs 34 and 38).
+- Clock insertion rose to 332.1 ps (1.0: 320.2), 17.9 ps under the limit.
 - `in_valid` passes a buffer and two AND gates to the skid buffer's clock
-  gates before it meets a flop (review row O7). It meets revision B's
-  445 ps budget with +68.3 ps of slack at SS (run 30), the third least of
-  any port after `gnt_voq[2]` (+30.9 ps) and `gnt_voq[1]` (+63.0 ps), where
-  the review row expected most of 444 ps to spare.
-- `make views-timing` fails on both revisions (run 31): the timing model reads
-  `in_voq[1]`'s hold 6.3 ps above the flat block at SS (75.5 against
-  69.2 ps; the sign-off read 65.9 ps) and 5.3 ps above at FF, where the
-  check allows 5 ps. That pin's port net runs 86 um to its first inverter
-  (1.23 kOhm, 17.6 fF), and the model keeps only its capacitance; the flat
-  figure itself moves by 6 ps with the timer's delay calculator on that
-  net. A top that times the block with the models should take 10 ps off
-  that pin's hold slack, or time it flat (doc/integration.rst, Timing). A
-  port buffer near the pin would remove the long net; the layout was not
-  changed for it in this release.
-- Hold at FF is thin at the macro inputs: +5.4 ps at the residue macro's
-  `wd_in` in revision A, where the flow's extraction reads a few ps more
-  than the sign-off's (runs 21 and 30).
+  gates before it meets a flop (review row O7). In revision B it keeps
+  +39.8 ps of its 445 ps budget at SS (1.0: +68.3), the least of any port,
+  where the review row expected most of 444 ps to spare. A probe on both
+  releases' revision B databases with the flow's extraction read the path
+  to the skid's clock gate at +37.8 ps in 1.1 against +82.4 ps in 1.0: the
+  budget starts 20 ps later, since the reference register's clock arrives
+  later with the new tree, the data path is 16 ps longer, mostly because
+  its repair buffer is an LVT cell where 1.0's was SLVT, and the gate's
+  setup time is 9 ps longer under that buffer's slower slew (runs/, record
+  of runs 45 to 47).
+- Hold at FF is thin: +8.4 ps at a scan link between two read registers of
+  bank 1 (revision A, run 42). The flow repairs flop inputs to 8 ps at
+  global route (specification, Repair margins), so many scan links sit near
+  that figure.
 - One mutant survives in the sign-off draw (29 of 30): the commit tracker's
   room compare, which no run reaches after reset. `make prove-commit-room`
   proves by k-induction that the tracker never holds more than four
@@ -146,8 +180,7 @@ our own passes on both revisions. These weaknesses stay listed.
 - The plan's estimate of about 50,000 placed cells missed the inverter that
   synthesis adds to most flops (the kit's scan flop has only QN) and most of
   the hold and repair cells of layout. The specification's Planned size
-  corrects it to about 53,000 cells from synthesis and about 68,500 placed;
-  run 30 (release 1.0) placed 74,926, and run 41 of the 1.1 flow 68,487.
+  corrects it to about 53,000 cells from synthesis and about 68,500 placed.
 - The fakeram views are typical-only (0.7 V, 25 C) and have no layout, so
   every figure through a macro is an estimate, the GDS holds the macros as
   their LEF pins, and the sign-off's DRC and LVS take them as black boxes.
@@ -156,6 +189,13 @@ our own passes on both revisions. These weaknesses stay listed.
   die's 832 windows.
 - Only the functional and scan-shift modes are constrained; a capture mode
   for test patterns would need its own constraints.
+- Revision B's configuration lists no fault of its own, so its release bars
+  plant none.
 - The duplicates tool lists the port lists that the RTL modules and the
   benches repeat, and runs of similar lines in the bank store; they were
-  not merged, since the RTL is frozen.
+  not merged, since the RTL is frozen. It also lists four shape-level pairs
+  among 1.1's new scripts (argument and table code of
+  scripts/cell_breakdown.py and scripts/estimate_spread.py against older
+  scripts, flow/hold_sample.tcl against flow/spread.tcl, and the clock-tree
+  walk of flow/scan_order.tcl against flow/check_floorplan.tcl); they were
+  not merged.
