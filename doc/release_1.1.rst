@@ -45,9 +45,10 @@ to 47). Its final DEFs are byte for byte those of run 42 (revision A,
 runs/signoff.csv; the release bars' record check found every figure of
 both configurations equal to it.
 
-Release 1.1 is the commit that lands this note. The commits after 0375208
-up to it change documents, run records and the layout pictures. None of
-them is an input of the flow, the views or the design's checks.
+Release 1.1 is commit 54dc65e. The commits after 0375208 up to it change
+documents, run records and the layout pictures. None of them is an input
+of the flow, the views or the design's checks. The repository holds no
+tags.
 
 =============================== ====================== ======================
 Verdict                         Revision A             Revision B

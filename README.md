@@ -26,8 +26,8 @@ class, and the scan chains follow the clock tree. `make release` from a clean
 checkout of 0375208 with an empty build folder (run 46) rebuilt every stage
 to GDS, built revision B from revision A's final database, and ended in
 SIGNOFF PASS on both configurations with the sign-off command's release
-bars, with every check of our own passing beside them. Release 1.1 is the
-commit that lands this note; the commits after 0375208 change documents,
+bars, with every check of our own passing beside them. Release 1.1 is
+commit 54dc65e; the commits after 0375208 up to it change documents,
 run records and the layout pictures only, none of them an input of the
 flow, the views or the design's checks. The RTL
 is frozen with the die fixed at 311.31 x 259.74 um (80,860 um²), as the
