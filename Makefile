@@ -100,7 +100,7 @@ $(FLOORPLAN_DIR)/2_floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha
 floorplan: $(FLOORPLAN_DIR)/2_floorplan.odb
 
 # PLACEMENT
-PLACE_SCRIPTS := $(FLOORPLAN_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/channels.tcl flow/port_cells.tcl
+PLACE_SCRIPTS := $(FLOORPLAN_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/channels.tcl flow/port_cells.tcl flow/spares.tcl
 
 $(PLACE_DIR)/inputs.sha: FORCE | $(FLOORPLAN_DIR)/2_floorplan.odb
 	$(call stamp,$(FLOORPLAN_DIR)/2_floorplan.odb $(PLACE_SCRIPTS) tools/tools.mk,$(DONT_USE_CELLS))
@@ -121,7 +121,7 @@ $(CTS_DIR)/inputs.sha: FORCE | $(PLACE_DIR)/3_place.odb
 
 $(CTS_DIR)/4_cts.odb: $(CTS_DIR)/inputs.sha
 	$(call run_layout,flow/cts.tcl,$(CTS_DIR)/cts.log,$(TWO_CORNERS) PLACE_ODB=$(PLACE_DIR)/3_place.odb STAGE_DIR=$(CTS_DIR))
-	@grep -E "^timing |^cells:|^macro clock" $(CTS_DIR)/cts.log
+	@grep -E "^timing |^cells:|^spare cells:|^macro clock" $(CTS_DIR)/cts.log
 
 $(CTS_DIR)/insertion.ok: $(CTS_DIR)/4_cts.odb flow/insertion.tcl flow/common.tcl flow/settings.tcl
 	$(call run_layout,flow/insertion.tcl,$(CTS_DIR)/insertion.log,INSERTION_ODB=$(CTS_DIR)/4_cts.odb STAGE_DIR=$(CTS_DIR))
@@ -140,7 +140,7 @@ $(ROUTE_DIR)/grt_inputs.sha: FORCE | $(CTS_DIR)/insertion.ok
 
 $(ROUTE_DIR)/5_1_grt.odb: $(ROUTE_DIR)/grt_inputs.sha
 	$(call run_layout,flow/global_route.tcl,$(ROUTE_DIR)/global_route.log,$(TWO_CORNERS) CTS_ODB=$(CTS_DIR)/4_cts.odb STAGE_DIR=$(ROUTE_DIR))
-	@grep -E "^timing |^cells:" $(ROUTE_DIR)/global_route.log
+	@grep -E "^timing |^cells:|^spare cells:" $(ROUTE_DIR)/global_route.log
 
 $(ROUTE_DIR)/route_inputs.sha: FORCE | $(ROUTE_DIR)/5_1_grt.odb
 	$(call stamp,$(ROUTE_DIR)/5_1_grt.odb $(ROUTE_SCRIPTS) tools/tools.mk,$(FAST_LIB_FILES))
@@ -161,7 +161,7 @@ $(ECO_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/5_2_route.odb
 
 $(ECO_DIR)/5_3_eco.odb: $(ECO_DIR)/inputs.sha
 	$(call run_layout,flow/eco.tcl,$(ECO_DIR)/eco.log,$(TWO_CORNERS) ROUTE_ODB=$(ROUTE_DIR)/5_2_route.odb STAGE_DIR=$(ECO_DIR))
-	@grep -E "^timing |^cells:" $(ECO_DIR)/eco.log
+	@grep -E "^timing |^cells:|^spare cells:" $(ECO_DIR)/eco.log
 	@echo "router violations left: $$(grep -c '^violation type' $(ECO_DIR)/eco_drc.rpt || true)"
 
 eco: $(ECO_DIR)/5_3_eco.odb
@@ -174,7 +174,7 @@ $(FINAL_DIR)/inputs.sha: FORCE | $(ECO_DIR)/5_3_eco.odb
 
 $(FINAL_DIR)/6_final.odb: $(FINAL_DIR)/inputs.sha
 	$(call run_layout,flow/final.tcl,$(FINAL_DIR)/final.log,$(TWO_CORNERS) ROUTE_ODB=$(ECO_DIR)/5_3_eco.odb STAGE_DIR=$(FINAL_DIR))
-	@grep -E "^timing |^cells:" $(FINAL_DIR)/final.log
+	@grep -E "^timing |^cells:|^spare cells:" $(FINAL_DIR)/final.log
 
 # Static drop at the slow corner, with the macros' powers of the limits
 $(FINAL_DIR)/ir.ok: $(FINAL_DIR)/6_final.odb flow/ir.tcl flow/common.tcl flow/settings.tcl
@@ -321,7 +321,7 @@ $(PLACE_DIR)/3_place.png: $(PLACE_DIR)/3_place.odb flow/render.tcl
 # The floorplan check and the equivalence of the placed netlist follow, and the placed
 # DEF is left for the early sign-off.
 ci-flow: check-floorplan equivalence
-	@grep -E "^timing |^worst slack|^tns|^cells:" $(PLACE_DIR)/place.log
+	@grep -E "^timing |^worst slack|^tns|^cells:|^spare cells:|^spares:" $(PLACE_DIR)/place.log
 	@echo "placed DEF for the early sign-off: $(PLACE_DIR)/3_place.def"
 
 # CONGESTION

@@ -65,18 +65,31 @@ proc report_corner_slacks {} {
   }
 }
 
-# Placed cells by threshold flavor, taps and macros aside
+# Placed cells by threshold flavor, taps and macros aside, and the spare cells on a
+# line of their own
 proc report_cell_count {} {
   set flavors {L 0 R 0 SL 0}
-  foreach inst [[ord::get_db_block] getInsts] {
+  set spares 0
+  set spare_area 0.0
+  set clusters {}
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
+      incr spares
+      set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      dict set clusters $cluster 1
       continue
     }
     if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavor]} {
       dict incr flavors $flavor
     }
   }
+  puts [format "spare cells: %d in %d clusters, %.1f um2" $spares [dict size $clusters] $spare_area]
   set placed [tcl::mathop::+ {*}[dict values $flavors]]
   puts [format "cells: %d placed, LVT %d, RVT %d, SLVT %d (%.1f%%)" $placed \
     [dict get $flavors L] [dict get $flavors R] [dict get $flavors SL] \

@@ -4,6 +4,7 @@ source $flow_dir/scan_stitch.tcl
 source $flow_dir/channels.tcl
 source $flow_dir/flow_checks.tcl
 source $flow_dir/port_cells.tcl
+source $flow_dir/spares.tcl
 
 load_stage $env(FLOORPLAN_ODB)
 set_parasitics
@@ -12,6 +13,11 @@ set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+
+# SPARE CELLS
+# Before the chains are stitched, so that the spare flops join them
+create_spare_clusters $block
+buffer_response_ports $block
 
 # SCAN CHAINS
 foreach chain [stitch_scan_chains $block] {

@@ -56,6 +56,38 @@ set lockup_master    DLLx1_ASAP7_75t_L
 set port_buffer      BUFx4_ASAP7_75t_L
 set place_density    0.62
 
+# SPARE CELLS
+# One cluster: the gates of the flow's main flavor, two scan flops like every other
+# flop, and the tie cell that holds their inputs low
+set spare_cluster {
+  tie     TIELOx1_ASAP7_75t_R
+  nand2_0 NAND2x1_ASAP7_75t_R
+  nand2_1 NAND2x1_ASAP7_75t_R
+  nor2_0  NOR2x1_ASAP7_75t_R
+  nor2_1  NOR2x1_ASAP7_75t_R
+  inv_0   INVx1_ASAP7_75t_R
+  inv_1   INVx1_ASAP7_75t_R
+  aoi22   AOI22x1_ASAP7_75t_R
+  oai22   OAI22x1_ASAP7_75t_R
+  xor2    XOR2x1_ASAP7_75t_R
+  buf     BUFx2_ASAP7_75t_R
+  flop_0  SDFHx1_ASAP7_75t_L
+  flop_1  SDFHx1_ASAP7_75t_L
+}
+set spare_reach      40.0      ;# um, Manhattan, from any standard cell to a cluster
+set spare_bin        4.0       ;# um, the grid on which the logic is sampled
+set spare_min_bins   3         ;# bins of logic that a square of the cover grid needs
+# Registers of a unit, clusters among them, and their clock
+set spare_unit_clusters {
+  u_axi_regs/*           6 clk_axi
+  u_store/u_request/*    4 clk
+  u_ingress/u_framing/*  4 clk
+}
+set spare_window_ports s_axi_*resp*
+set spare_axi_root     u_clock_div/u_test_mux
+set response_buffer    BUFx2_ASAP7_75t_L
+set response_tie       TIELOx1_ASAP7_75t_L
+
 # CLOCK TREE
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers     {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

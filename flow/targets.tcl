@@ -34,11 +34,17 @@ if {[llength $frozen_die] == 2} {
 # Taps, fillers, decaps and macros carry no logic and are not counted.
 set flavors {L 0 R 0 SL 0}
 set unknown {}
+set spares 0
+set clusters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
     continue
+  }
+  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
+    incr spares
+    dict set clusters $cluster 1
   }
   if {[regexp {_ASAP7_75t_([A-Z]+)$} $name -> flavor] && [dict exists $flavors $flavor]} {
     dict incr flavors $flavor
@@ -61,8 +67,11 @@ if {$placed == 0} {
   } else {
     pass [format "slvt: %.1f%% of cells, at most %.0f%% (%s)" $share $target_slvt_share $summary]
   }
-  puts [format "note cells: %d placed against about %d planned (%.2f times)" $placed $planned_cells \
-    [expr {double($placed) / $planned_cells}]]
+  set others [expr {$placed - $spares}]
+  puts [format "note cells: %d placed other than spares, against about %d planned (%.2f times)" $others \
+    $planned_cells [expr {double($others) / $planned_cells}]]
+  puts [format "note spare cells: %d in %d clusters (%.1f%% of the placed cells)" $spares [dict size $clusters] \
+    [expr {100.0 * $spares / $placed}]]
 }
 
 # VERDICT
