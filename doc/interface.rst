@@ -110,7 +110,7 @@ s_axi_wdata      in    32     Write data
 s_axi_wstrb      in    4      Byte enables
 s_axi_bvalid     out   1      Write response valid
 s_axi_bready     in    1      Write response ready
-s_axi_bresp      out   2      Always OKAY (0)
+s_axi_bresp      out   2      Write response, see Metal fix 1
 s_axi_arvalid    in    1      Read address valid
 s_axi_arready    out   1      Read address ready
 s_axi_araddr     in    12     Read address
@@ -118,7 +118,7 @@ s_axi_arprot     in    3      Ignored
 s_axi_rvalid     out   1      Read data valid
 s_axi_rready     in    1      Read data ready
 s_axi_rdata      out   32     Read data
-s_axi_rresp      out   2      Always OKAY (0)
+s_axi_rresp      out   2      Read response, see Metal fix 1
 ================ ===== ====== ================================================
 
 Ingress stream
@@ -301,12 +301,13 @@ Registers
 Registers are 32 bits wide at byte addresses. Address bits 1:0 are ignored.
 Unused bits read as zero. Writes honour ``s_axi_wstrb``. Reads of unmapped
 addresses return zero, and writes to read-only or unmapped addresses are
-ignored. Every response is OKAY.
+ignored. In the base layout every response is OKAY (0). Metal fix 1 answers
+unmapped addresses with SLVERR, as given under Metal fix 1 below.
 
 ======= ============== ====== ============ ===================================
 Address Name           Access Reset        Contents
 ======= ============== ====== ============ ===================================
-0x000   ID             RO     0x4256_0001  Block identifier and version
+0x000   ID             RO     see text     Block identifier and version
 0x004   CONFIG         RO     see text     ``NUM_VOQ`` in 7:0, 256 in 24:16
 0x010   CLOSE_AGE      RW     1024         15:0, cycles of ``clk``
 0x014   REQ_THRESHOLD  RW     4            4:0, cells
@@ -319,6 +320,8 @@ Address Name           Access Reset        Contents
 0x034   FREE_CELLS     RO     256          8:0, cells not in use
 ======= ============== ====== ============ ===================================
 
+- ID reads 0x4256_0001 in the base layout and 0x4256_0002 with metal fix 1.
+  Bits 31:16 identify the block and bits 15:0 give the version.
 - A value of 0 in CLOSE_AGE or REQ_AGE acts as 1. REQ_THRESHOLD values 0 and
   above 16 act as 1 and 16.
 - The five counters saturate at 0xFFFF. They are cleared by the core reset
@@ -333,6 +336,46 @@ Address Name           Access Reset        Contents
 The AXI4-Lite slave takes one write and one read at a time. Write address and
 write data may come in either order or together. Reads and writes proceed
 independently.
+
+Metal fix 1
+~~~~~~~~~~~
+
+Metal fix 1 is a change of the metal layers only, made on both revisions'
+base layouts with spare cells. It gives software a bus error for a wrong
+register address. The eleven addresses of the table above are the mapped
+words. Every other word of the 4 KB space is unmapped.
+
+=================================== ============ ============
+Access                              Base layout  Metal fix 1
+=================================== ============ ============
+Read of a mapped word               OKAY (0)     OKAY (0)
+Write of a RW word                  OKAY (0)     OKAY (0)
+Write of a RO word (ignored)        OKAY (0)     OKAY (0)
+Read of an unmapped word (zero)     OKAY (0)     SLVERR (2)
+Write of an unmapped word (ignored) OKAY (0)     SLVERR (2)
+ID                                  0x4256_0001  0x4256_0002
+=================================== ============ ============
+
+- The address is decoded as for the data: bits 11:2 give the word, and bits
+  1:0 and ``s_axi_awprot`` or ``s_axi_arprot`` are ignored. The write strobes
+  do not change the response.
+- ``s_axi_rresp`` is valid with ``s_axi_rvalid`` and ``s_axi_rdata``. It
+  changes at the same edges as they do, holds while ``s_axi_rvalid`` is high
+  and ``s_axi_rready`` low, and is 0 whenever ``s_axi_rvalid`` is low.
+- ``s_axi_bresp`` is valid with ``s_axi_bvalid``. It changes at the same
+  edges, holds while ``s_axi_bvalid`` is high and ``s_axi_bready`` low, and
+  is 0 whenever ``s_axi_bvalid`` is low. It is decided by the AW address
+  alone.
+- A read and a write can complete in the same cycle, and each response is
+  decided by its own address. A read of an unmapped word that completes with
+  a write of a mapped one answers SLVERR on R and OKAY on B, and the other way
+  round. The read still returns the value from before the write (Where
+  requests meet).
+- Bit 0 of both responses is always 0, so only SLVERR and OKAY are sent.
+- In reset both responses are 0 from E3 on, as are ``s_axi_rvalid`` and
+  ``s_axi_bvalid``. A transfer abandoned by the AXI reset gets no response.
+  The first transfer after a reset can be taken at R3 and is answered as
+  above. The core reset does not change the responses.
 
 Where requests meet
 -------------------
