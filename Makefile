@@ -187,7 +187,7 @@ $(FINAL_DIR)/6_final.png: $(FINAL_DIR)/6_final.odb flow/layout_picture.py
 	  --macro-lefs $(MACRO_LEFS) --out $@ > $(FINAL_DIR)/picture.log 2>&1 || { tail -5 $(FINAL_DIR)/picture.log; exit 1; }
 	@tail -1 $(FINAL_DIR)/picture.log
 
-$(ROUTE_DIR)/congestion.png: $(ROUTE_DIR)/5_1_grt.odb flow/congestion_map.py
+$(ROUTE_DIR)/congestion.png: $(ROUTE_DIR)/5_1_grt.odb flow/congestion_map.py scripts/def_components.py
 	$(PYTHON_EXE) flow/congestion_map.py --def $(ROUTE_DIR)/5_1_grt.def --report $(ROUTE_DIR)/congestion.rpt \
 	  --macro-lefs $(MACRO_LEFS) --width 800 --out $@
 
@@ -386,7 +386,7 @@ BREAKDOWN_DIR := $(BUILD)/breakdown
 BREAKDOWN_SESSION := $(TWO_CORNERS) SAMPLE_ODB=$(FINAL_DIR)/6_final.odb CHAINS_FILE=$(BREAKDOWN_DIR)/chains.tcl STAGE_DIR=$(BREAKDOWN_DIR)
 
 .PHONY: breakdown
-breakdown: $(FINAL_DIR)/6_final.odb flow/hold_sample.tcl scripts/cell_breakdown.py scripts/hold_summary.py
+breakdown: $(FINAL_DIR)/6_final.odb flow/hold_sample.tcl flow/extracted_timing.tcl scripts/cell_breakdown.py scripts/hold_summary.py scripts/def_components.py scripts/quantiles.py
 	@mkdir -p $(BREAKDOWN_DIR)
 	$(PYTHON_EXE) scripts/cell_breakdown.py --defs $(PLACE_DIR)/3_place.def $(CTS_DIR)/4_cts.def \
 	  $(ROUTE_DIR)/5_1_grt.def $(ECO_DIR)/5_3_eco.def $(FINAL_DIR)/6_final.def --netlist $(FINAL_DIR)/6_final.v \

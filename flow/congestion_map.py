@@ -1,37 +1,23 @@
 """Draw the global router's congestion report over the die and its macros, as a PNG."""
 
 import argparse
+import os
 import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "scripts"))
+from def_components import read_components
+
 
 def read_def(path):
     """Die area and the placed blocks of a DEF, in microns."""
-    die = None
-    blocks = []
-    units = 1000.0
-    in_components = False
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = float(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", line)]
-                die = [value / units for value in numbers[:4]]
-            elif line.startswith("COMPONENTS"):
-                in_components = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif in_components:
-                match = re.match(r"\s*-\s+(\S+)\s+(\S+).*\+\s+(?:FIXED|FIRM|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
-                if match:
-                    blocks.append((match.group(2), float(match.group(3)) / units,
-                                   float(match.group(4)) / units, match.group(5)))
+    die, components = read_components(path)
     if die is None:
         sys.exit(f"congestion map: no DIEAREA in {path}")
+    blocks = [(master, x, y, orient) for _, master, x, y, status, orient in components if status]
     return die, blocks
 
 

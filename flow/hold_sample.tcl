@@ -1,10 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/extracted_timing.tcl
 
-set ::clock_tree_built 1
-load_stage $env(SAMPLE_ODB)
-set_parasitics
-set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+load_extracted $env(SAMPLE_ODB)
 
 # One chain a line: its class, its cells and its ends as {instance pin} pairs
 set handle [open $env(CHAINS_FILE)]

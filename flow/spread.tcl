@@ -1,12 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
-
-set ::clock_tree_built 1
-load_stage $env(SPREAD_ODB)
-set_parasitics
-set_propagated_clock [all_clocks]
+source $flow_dir/extracted_timing.tcl
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+load_extracted $env(SPREAD_ODB)
 puts "timing on the flow's extraction:"
 report_corner_slacks
 

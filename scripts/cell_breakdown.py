@@ -6,6 +6,8 @@ import json
 import re
 import sys
 
+from def_components import read_components
+
 SKIP = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 STAGES = ["placement", "clock tree", "global route", "ECO", "final"]
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
@@ -21,25 +23,9 @@ ADDED = [
 
 
 def read_def(path):
-    """Components (name -> (master, x, y)) and the DEF's database units."""
-    comps = {}
-    units = 1000
-    inside = False
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = int(line.split()[3])
-            elif line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside:
-                match = re.match(r"\s*-\s+(\S+)\s+(\S+)(?:.*\(\s*(-?\d+)\s+(-?\d+)\s*\))?", line)
-                if match:
-                    name = match.group(1).replace("\\", "")
-                    x = int(match.group(3)) / units if match.group(3) else None
-                    y = int(match.group(4)) / units if match.group(4) else None
-                    comps[name] = (match.group(2), x, y)
+    """Components (name -> (master, x, y))."""
+    _, components = read_components(path)
+    comps = {name.replace("\\", ""): (master, x, y) for name, master, x, y, _, _ in components}
     if not comps:
         sys.exit(f"cell_breakdown: no components read from {path}")
     return comps

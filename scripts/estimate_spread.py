@@ -5,6 +5,8 @@ import collections
 import os
 import sys
 
+from quantiles import quantile
+
 VIEWS = ("placement", "global_route")
 
 
@@ -35,11 +37,6 @@ def kind(endpoint):
     if pin == "D":
         return "flop data (D)"
     return "other pin"
-
-
-def quantile(values, q):
-    values = sorted(values)
-    return values[min(len(values) - 1, int(q * len(values)))]
 
 
 def main():

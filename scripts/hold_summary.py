@@ -5,6 +5,8 @@ import collections
 import statistics
 import sys
 
+from quantiles import quantile
+
 MARGINS = (0.0, 5.0, 8.0, 10.0, 15.0)
 HOLD_UNCERTAINTY = 10.0  # ps, the constraints' hold uncertainty, which the timer's skew includes
 
@@ -27,11 +29,6 @@ def read(path):
     if not rows:
         sys.exit(f"hold_summary: no rows in {path}")
     return rows
-
-
-def quantile(values, q):
-    values = sorted(values)
-    return values[min(len(values) - 1, int(q * len(values)))]
 
 
 def main():
