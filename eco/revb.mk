@@ -45,6 +45,11 @@ revb-targets: eco/revb_targets.py
 	$(PYTHON_EXE) eco/revb_targets.py --signoff $(REVB_SIGNOFF_DIR) \
 	  --reference $(FINAL_DIR)/6_final.def --revision $(REVB_DIR)/7_final.def
 
+# The changed cells alone, which need no sign-off run
+.PHONY: revb-changes
+revb-changes: eco/revb_targets.py
+	$(PYTHON_EXE) eco/revb_targets.py --reference $(FINAL_DIR)/6_final.def --revision $(REVB_DIR)/7_final.def
+
 # SIGN-OFF OF REVISION B
 # The sign-off command on revision B's configuration, and our own checks beside it: the
 # insertion delays, and of its final netlist the proof against the RTL, the scan chains

@@ -224,12 +224,13 @@ def check_changes(reference_def, revision_def):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--signoff", type=Path, required=True, help="out folder of the sign-off run on revision B")
+    parser.add_argument("--signoff", type=Path, help="out folder of the sign-off run on revision B, for the budgets")
     parser.add_argument("--reference", type=Path, required=True, help="revision A's final DEF")
     parser.add_argument("--revision", type=Path, required=True, help="revision B's final DEF")
     args = parser.parse_args()
 
-    check_budgets(args.signoff)
+    if args.signoff:
+        check_budgets(args.signoff)
     check_changes(args.reference, args.revision)
 
     print(f"revb targets: {checked} passed, {faults} failed")

@@ -96,3 +96,14 @@ from = ["s_axi_aresetn"]
 to = ["u_reset_axi.u_stage1"]
 modes = ["func"]
 reason = "the AXI4-Lite reset pin is asynchronous and reaches only the first stage of its two-flop synchronizer on clk_axi"
+
+# FAULTS
+# One cell over the bound on the cells changed against revision A, by moving unchanged
+# cells of one master into each other's places.
+[[fault]]
+name = "revb_cells_over_bound"
+build = "python3 tests/faults/move_revb_cells.py"
+command = "make revb-changes"
+says = "FAIL changes"
+release = true
+needs = ["build/flow/final/6_final.def", "build/revb/7_final.def"]
