@@ -1480,6 +1480,90 @@ measured revision B on that layout at sign-off:
   and grant inputs +52.2 ps at least (run 47's port tables in the Beira-VOQ
   integration note, section Timing).
 
+Spare cells
+-----------
+
+From release 1.2 the base layout holds clusters of spare cells, so that a
+logic change found after the base layers are frozen can be made in the metal
+layers alone. A fix synthesizes the changed RTL, maps the new logic onto free
+spares near its fan-in and rewires them. No cell is added, removed, moved or
+resized.
+
+================= ==========================================================
+Item              Base layout
+================= ==========================================================
+Cluster           two NAND2x1, two NOR2x1, two INVx1, one AOI22x1, one
+                  OAI22x1, one XOR2x1 and one BUFx2, all RVT; two SDFHx1
+                  (LVT, like every flop); one TIELOx1
+Count             about 60 clusters of 13 cells, about 800 cells
+Reach             no standard cell outside the bank channels farther than
+                  40 um (Manhattan) from a cluster
+Unit clusters     six among the AXI registers and one at the response pins,
+                  on ``clk_axi``; four among the request generator's
+                  registers and four among the ingress framing's, on ``clk``
+Logic inputs      tied low by the cluster's tie cell, outputs open
+Flops             clock pin on the root of the domain around them before the
+                  tree is built, D tied low, scan enable on ``scan_en``, in
+                  the chains
+Repairs           gates and tie cells are don't-touch; the flops are not,
+                  and the don't-use list keeps them from resizing
+Response ports    each bit of ``s_axi_bresp`` and ``s_axi_rresp`` has a BUFx2
+                  beside its pin, fed by a tie cell of its own, don't-touch
+================= ==========================================================
+
+- The mix covers what a register fix needs: a decode is a tree of NAND2 and
+  NOR2, a load or hold multiplexer with a clear is an AOI22 or OAI22, a
+  compare an XOR2, and the INVx1 turns the SDFH's inverted output or an
+  active-low term round. The BUFx2 drives a longer wire. Two flops a cluster
+  give a fix a new register on either clock within reach.
+- The count follows from the reach. A point of a square of side 40 um is at
+  most 40 um from its centre in Manhattan distance, so a grid of 40 um squares
+  over the 311 x 260 um die covers it with at most 56 clusters, fewer where
+  macros fill a square. The script places one cluster at the centre of the
+  logic in each square that holds logic, after the unit clusters, then one
+  more at the farthest logic until every cell is within reach.
+- The clusters are placed after global placement, where the logic is, by
+  query over the rows. Rows inside the four bank channels are left out,
+  since those hold the banks' input and hold buffers, and their 2,900 or so
+  cells are not counted in the reach. Cells that global placement left over a
+  macro count from the nearest row.
+- A cover cluster's flops take the clock of most flops within 40 um of it.
+  With their clock pins on the root before the tree is built, the tree
+  builder hangs them on leaves like any other sink, so a fix that uses them
+  changes no clock cell, place or sink. Don't-touch sinks would stop the
+  tree builder.
+- The spare flops join the chains like any other flop, and the chains stay
+  balanced to within one flop. In capture they load 0. With ``scan_en`` low a
+  spare flop reaches only the next flop's scan input, so equivalence,
+  structure and crossings need no entries for them.
+- A tie cell drives 23 inputs (21 gate inputs and two D pins). Its net is
+  don't-touch, so no repair buffers it.
+- The response ports are constant in the base. Their buffers stand beside
+  the pins, so a fix rewires only a buffer's input and the port net stays a
+  stub of about 1 um, which the hand-off models need.
+- Cell figures give the spare cells on a line of their own. The first full
+  build (run 48) placed 60 clusters (15 of units, 45 on the cover), 780 cells with
+  105.0 um2 of cell area, and no cell farther than 39.6 um from a cluster.
+
+Metal fix 1
+-----------
+
+Metal fix 1 adds the bus errors of the Beira-VOQ interface specification,
+section Metal fix 1: SLVERR on a read or write of an unmapped word and ID
+version 0x0002. It is made on each revision's routed base.
+
+- The RTL and bench change is a patch to a copy of the sources. The frozen
+  RTL, bench and flow scripts stay as they are, so ``make`` still builds the
+  base.
+- The change is two word decodes (the read word and the write word), two
+  response flops on ``clk_axi`` with the register block's reset, zero while
+  their valid is low, and the ID word's terms in the next state of read data
+  bits 0 and 1. Synthesis of the patched copy gives about 25 cells in these
+  cones where the base has 14.
+- One script on the base's final database maps that logic onto the nearest
+  free spares, rewires them and the response buffers' inputs, and routes only
+  the touched nets while every other net is held as special wiring.
+
 Test
 ----
 
