@@ -227,3 +227,80 @@ specification, the models and the RTL were written.
        resets at exactly their minimums, alone and together, from unknown and
        drawn starts), bench ``reset_axi_transfer`` with its reset-length
        sweep, run 30 on both revisions
+
+Release 1.2
+-----------
+
+The plan for release 1.2 (spare cells in the base and metal fix 1) was
+reviewed in one round against the requirements, the rest of the plan, release
+1.1's scripts and the sign-off command's help. The ids of this table are its
+own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - high
+     - Spare flops set don't-touch and hung on the clock tree. The tree
+       builder stops on a don't-touch sink, the scan order step cannot
+       restitch their scan inputs, and hold repair cannot buffer the shift
+       links into them.
+     - Don't-touch on spare gates and tie cells only. The spare flops stay
+       free, and the don't-use list keeps them from resizing.
+     - run 48 (base, revision A) through the tree, routing and sign-off,
+       with 120 spare flops on the tree and in the chains; scan chain and
+       shift checks of runs 48 and 49
+   * - S2
+     - medium
+     - The response ports are constant in the base, so their only cell is a
+       tie cell and the port buffering skips them. A fix must then add a
+       buffer, or drive the pin from a cluster 80 to 100 um away and bring
+       back release 1.0's long port net.
+     - Each response bit gets a BUFx2 beside its pin in the base, fed by a
+       tie cell and don't-touch, with a ``clk_axi`` cluster at that end of
+       the pin window. The fix rewires only the buffer's input.
+     - port-net check of the fixed layouts (``make port-nets-fix-a``: longest
+       port net 4.4 um); ``make views-timing`` on the fixed revisions, not
+       run yet
+   * - S3
+     - medium
+     - A read of an unmapped word accepted in the cycle in which a write to
+       CLOSE_AGE completes. Both responses rise at the next edge, and one
+       decode cannot answer SLVERR on R and OKAY on B. The ID change is not a
+       tie swap either, because synthesis folded ID bits 0 and 1 into the
+       read data's next state.
+     - Two word decodes, the ID word's terms in read data bits 1:0, and
+       response flops with the block's reset and zero while their valid is
+       low, about 35 gates, so six ``clk_axi`` clusters among the AXI
+       registers.
+     - bench ``axi_registers`` with the ``axi_responses`` cases (a read and a
+       write answered at one edge in each mix); the fixed netlist's
+       equivalence with the patched RTL
+   * - S4
+     - medium
+     - The fix's nets lie beside the ``clk`` pin, the tree's root and the
+       divider at the south window. The incremental router moves
+       neighbouring nets and clock trunks, which the frozen cell checks do
+       not see, and the fix can resize nothing to win back hold or insertion.
+     - Only the touched nets are routed, with every other net held as special
+       wiring, and their wiring is spliced back. The fix's configuration
+       bounds the rerouted nets by a goal.
+     - the frozen check's ``nets_rerouted`` against the script's count (124);
+       insertion and hold of the fixed layouts
+   * - S5
+     - medium
+     - Editing rtl/ in place makes make resynthesize at the release commit and
+       build a new layout with new spares, not the base that the fix starts
+       from, and revision B and the planted faults read that rebuilt
+       database.
+     - The base RTL and scripts stay as they are. The RTL and bench change is
+       a patch that make applies to a copy, and each fixed revision has its
+       own sign-off configuration.
+     - ``make signoff`` from a clean checkout with an empty build folder,
+       whose base DEFs must match the recorded checksums (not run yet)

@@ -25,8 +25,15 @@ $(METAL_FIX1_DIR)/$(1)/8_final.gds: $(METAL_FIX1_DIR)/$(1)/8_final.odb flow/gds.
 	  || { tail -20 $(METAL_FIX1_DIR)/$(1)/gds.log; exit 1; }
 	@tail -3 $(METAL_FIX1_DIR)/$(1)/gds.log
 
+# The layout picture with the spare clusters framed and the spares in use marked
+$(METAL_FIX1_DIR)/$(1)/8_final.png: $(METAL_FIX1_DIR)/$(1)/8_final.odb flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py --def $(METAL_FIX1_DIR)/$(1)/8_final.def --cell-lefs $(CELL_LEFS) \
+	  --macro-lefs $(MACRO_LEFS) --spares --out $$@ > $(METAL_FIX1_DIR)/$(1)/picture.log 2>&1 \
+	  || { tail -5 $(METAL_FIX1_DIR)/$(1)/picture.log; exit 1; }
+	@tail -1 $(METAL_FIX1_DIR)/$(1)/picture.log
+
 .PHONY: metal-fix1-$(1) insertion-fix-$(1) port-nets-fix-$(1) scan-chains-fix-$(1) scan-flush-fix-$(1) reset-x-fix-$(1)
-metal-fix1-$(1): $(METAL_FIX1_DIR)/$(1)/8_final.gds
+metal-fix1-$(1): $(METAL_FIX1_DIR)/$(1)/8_final.gds $(METAL_FIX1_DIR)/$(1)/8_final.png
 
 # The base's insertion check on the fixed database, whose sinks and tree are the base's
 insertion-fix-$(1): $(METAL_FIX1_DIR)/$(1)/8_final.odb flow/insertion.tcl

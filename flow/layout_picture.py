@@ -86,8 +86,18 @@ def statements(handle, end):
     fail(f"no '{end}' line in the DEF")
 
 
-def read_def(path, strap_layers):
+# Spare cells, by cluster, and the tie nets that hold a free spare's inputs
+SPARE_CELL = re.compile(r"^spare_(\d+)_")
+SPARE_TIE_NET = re.compile(r"^spare_\d+_low$")
+# A spare flop is on its clock, the scan enable and a chain whether in use or not.
+SPARE_FLOP_PINS = {"CLK", "SE", "SI", "QN"}
+SPARE_COLOR = "#00a651"
+USED_SPARE_COLOR = "#e6007e"
+
+
+def read_def(path, strap_layers, spares=False):
     units = None
+    used = set()
     die = None
     components = []
     pins = []
@@ -150,6 +160,26 @@ def read_def(path, strap_layers):
                     straps.append((match.group(1), int(match.group(2)),
                                    int(x0), int(y0), int(x1), int(y1)))
             elif words[0] == "NETS":
+                if not spares:
+                    break
+                # A spare is in use once a pin other than its flop's clock and scan
+                # pins is on a net other than its tie net. Only the net's name and
+                # its connections are read, up to its wiring.
+                for line in handle:
+                    if line.startswith("END NETS"):
+                        break
+                    text = line.strip()
+                    if text.startswith("- "):
+                        net = text.split()[1]
+                    elif not text.startswith("("):
+                        continue
+                    if SPARE_TIE_NET.match(net):
+                        continue
+                    for cell, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text):
+                        if SPARE_CELL.match(cell) and pin not in SPARE_FLOP_PINS:
+                            used.add(cell)
+                else:
+                    fail(f"no 'END NETS' line in {path}")
                 break
 
     if units is None or die is None:
@@ -161,7 +191,7 @@ def read_def(path, strap_layers):
     pins = [(name, x * scale, y * scale) for name, x, y in pins]
     straps = [(layer, width * scale, x0 * scale, y0 * scale, x1 * scale, y1 * scale)
               for layer, width, x0, y0, x1, y1 in straps]
-    return die, components, pins, straps
+    return die, components, pins, straps, used
 
 
 # TEXT
@@ -206,6 +236,8 @@ def main():
     parser.add_argument("--strap-layers", nargs="+", default=["M8", "M9"])
     parser.add_argument("--width", type=int, default=1100)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spares", action="store_true",
+                        help="frame the spare clusters and mark the spare cells in use")
     args = parser.parse_args()
 
     for layer in args.strap_layers:
@@ -213,7 +245,7 @@ def main():
             fail(f"no colour for strap layer {layer}")
     cell_sizes = read_sizes(args.cell_lefs)
     macro_sizes = read_sizes(args.macro_lefs)
-    die, components, pins, straps = read_def(args.def_file, set(args.strap_layers))
+    die, components, pins, straps, used = read_def(args.def_file, set(args.strap_layers), args.spares)
 
     # SANITY
     macros = [item for item in components if item[1] in macro_sizes]
@@ -249,6 +281,8 @@ def main():
     pin_shapes = [layer(color, 4) for _, _, color in PIN_GROUPS]
     macro_text = layer("#3d2e00", 5)
     text = layer("#000000", 5)
+    spare_frames = layer("#ffffff", 6, frame=SPARE_COLOR)
+    used_spares = layer(USED_SPARE_COLOR, 6)
 
     # DIE, CELLS AND MACROS
     x0, y0, x1, y1 = die
@@ -263,6 +297,43 @@ def main():
         kind = next(i for i, (_, pattern, _) in enumerate(CELL_KINDS) if re.match(pattern, master))
         cell_shapes[kind].insert(db.DBox(x, y, x + width, y + height))
         counts[kind] += 1
+
+    # SPARE CELLS
+    # Each cluster is framed by a square at least 5 um wide, so that it shows at
+    # the picture's scale, and each spare in use is drawn as a 2.5 um square.
+    # A cell that legalization took more than 10 um from its cluster's tie cell gets
+    # a frame of its own.
+    clusters = {}
+    spares_used = 0
+    if args.spares:
+        ties = {SPARE_CELL.match(name).group(1): (x, y) for name, master, x, y, _ in cells
+                if SPARE_CELL.match(name) and master.startswith("TIE")}
+        for name, master, x, y, _ in cells:
+            match = SPARE_CELL.match(name)
+            if not match:
+                continue
+            width, height = cell_sizes[master]
+            key = match.group(1)
+            tie_x, tie_y = ties.get(key, (x, y))
+            if abs(x - tie_x) + abs(y - tie_y) > 10.0:
+                key = name
+            box = clusters.setdefault(key, [x, y, x + width, y + height])
+            box[:] = [min(box[0], x), min(box[1], y), max(box[2], x + width), max(box[3], y + height)]
+            if name in used:
+                centre_x, centre_y = x + width / 2, y + height / 2
+                used_spares.insert(db.DBox(centre_x - 1.25, centre_y - 1.25, centre_x + 1.25, centre_y + 1.25))
+                spares_used += 1
+        if not clusters:
+            fail(f"no spare cells in {args.def_file}")
+        for bx0, by0, bx1, by1 in clusters.values():
+            centre_x, centre_y = (bx0 + bx1) / 2, (by0 + by1) / 2
+            half_x = max(2.5, (bx1 - bx0) / 2)
+            half_y = max(2.5, (by1 - by0) / 2)
+            for frame in (db.DBox(centre_x - half_x, centre_y - half_y, centre_x + half_x, centre_y - half_y + 0.6),
+                          db.DBox(centre_x - half_x, centre_y + half_y - 0.6, centre_x + half_x, centre_y + half_y),
+                          db.DBox(centre_x - half_x, centre_y - half_y, centre_x - half_x + 0.6, centre_y + half_y),
+                          db.DBox(centre_x + half_x - 0.6, centre_y - half_y, centre_x + half_x, centre_y + half_y)):
+                spare_frames.insert(frame)
 
     for name, master, x, y, orient in macros:
         width, height = macro_sizes[master]
@@ -365,13 +436,27 @@ def main():
     entries = [(shapes, label) for shapes, (label, _, _) in zip(cell_shapes, CELL_KINDS)]
     entries.append((macro_shapes, "macros"))
     entries += [(swatches[name], f"{name} straps") for name in args.strap_layers]
-    legend_y = y1 + margin("N") + 2.0
+    if args.spares:
+        entries.append((spare_frames, f"spare clusters ({len(ties)})"))
+        if spares_used:
+            entries.append((used_spares, f"spares in use ({spares_used})"))
+    # One row above the die, and a second where the first would pass its east edge
+    rows = [[]]
     x = x0
     for shapes, label in entries:
-        shapes.insert(db.DBox(x, legend_y, x + SWATCH, legend_y + SWATCH))
-        put(text, label, x + SWATCH + 1.2, legend_y + SWATCH / 2, TEXT_SIZE, halign="left")
-        x += SWATCH + 1.2 + text_length(label, TEXT_SIZE) + 4.0
-    top_edge = legend_y + SWATCH + 2.0
+        length = SWATCH + 1.2 + text_length(label, TEXT_SIZE)
+        if x + length > x1 and rows[-1]:
+            rows.append([])
+            x = x0
+        rows[-1].append((shapes, label, x))
+        x += length + 4.0
+    legend_y = y1 + margin("N") + 2.0
+    for row in reversed(rows):
+        for shapes, label, x in row:
+            shapes.insert(db.DBox(x, legend_y, x + SWATCH, legend_y + SWATCH))
+            put(text, label, x + SWATCH + 1.2, legend_y + SWATCH / 2, TEXT_SIZE, halign="left")
+        legend_y += SWATCH + 2.5
+    top_edge = legend_y - 0.5
 
     # RENDER
     view = lay.LayoutView()
@@ -398,7 +483,8 @@ def main():
     kinds = "; ".join(f"{label} {count}" for (label, _, _), count in zip(CELL_KINDS, counts))
     print(f"layout picture: {len(cells)} cells ({kinds}), {len(macros)} macros, "
           f"{len(pins)} pins in {len(groups)} groups, {len(straps)} straps on "
-          f"{' '.join(args.strap_layers)}, {args.width} x {height} px, {args.out}")
+          f"{' '.join(args.strap_layers)}, {len(ties) if args.spares else 0} spare clusters with {spares_used} spares in use, "
+          f"{args.width} x {height} px, {args.out}")
 
 
 if __name__ == "__main__":
