@@ -487,6 +487,34 @@ on every port. Only the functional and shift modes are constrained. A
 capture mode for test patterns would need its own constraints. The chain
 order follows the layout, and the layout flow lists it.
 
+Spare cells and metal fixes
+---------------------------
+
+Release 1.2, which is being built now, adds spare cells to the base layout so
+that a late logic change can be made in the metal layers alone, and carries
+one such change, metal fix 1, on both revisions. The views and figures above
+stay release 1.1's until release 1.2 is signed off.
+
+- The base has 60 clusters of 13 spare cells (780 cells, 105.0 um2, run 48):
+  two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an XOR2 and a BUFx2
+  with their inputs on the cluster's tie-low cell, and two scan flops on the
+  clock tree and in the chains with D tied low. No standard cell outside the
+  bank channels is farther than 40 um from a cluster. Seven clusters with
+  ``clk_axi`` flops stand among the AXI registers and at the response pins.
+  The spare flops make the chains 1,243 or 1,244 flops long (run 48).
+- The spares change nothing at the ports. A top sees them only as cells in
+  the views, and as 120 more flops in the chains.
+- Each bit of ``s_axi_bresp`` and ``s_axi_rresp`` is driven by a BUFx2
+  beside its pin, so a fix that drives a response keeps the port net a stub.
+- Metal fix 1 answers a read or write of an unmapped register word with
+  SLVERR and reads ID as 0x4256_0002 (interface specification, Metal fix 1).
+  It uses 64 spare gates of 12 clusters and two spare flops, and reroutes 124
+  nets. No cell is added, moved or resized, so only the metal and via masks
+  change. Its layouts are built on both revisions and have not been signed
+  off yet.
+- A fixed block has bit 1 of each response live. A top that tied the
+  responses off, or that checks them only for OKAY, must handle SLVERR.
+
 Estimates
 ---------
 

@@ -110,3 +110,11 @@ signoff-fix-a:
 signoff-fix-b:
 	$(MAKE) --no-print-directory metal-fix1-a metal-fix1-b
 	$(call signoff_level,build/signoff_run_fix_b,$(METAL_FIX1_CONFIG_b),$(call METAL_FIX1_OWN,b),fix_revb_changes=revb-changes-fix,$(call METAL_FIX1_STEPS,b) fix_revb_changes)
+
+# HAND-OFF VIEWS OF THE FIXED REVISIONS
+# The fixed revisions are what a top receives, so make views and views-timing cover
+# them beside the bases, each timed against its own sign-off run.
+$(eval $(call revision_views,fix_a,$(METAL_FIX1_DIR)/a/8_final.odb,$(SDC_FILE),build/signoff/beira_voq_metal_fix1/timing))
+$(eval $(call revision_views,fix_b,$(METAL_FIX1_DIR)/b/8_final.odb,$(REVB_SDC),build/signoff/beira_voq_revb_metal_fix1/timing))
+views: views-fix_a views-fix_b
+views-timing: views-timing-fix_a views-timing-fix_b
