@@ -16,7 +16,15 @@ The picture is drawn by `make final` from the routed DEF; the congestion
 map of its global route is doc/images/congestion.png. Both are of run 42,
 whose final DEF has the same checksum as run 41's (see runs/).
 
-**Status: release 1.1, both revisions signed off** (release note
+**Status: release 1.2 under way; release 1.1 is the signed-off release.**
+Release 1.2 adds 60 clusters of spare cells to the base layout and makes
+metal fix 1 (SLVERR for unmapped register words, ID 0x4256_0002) in the
+metal layers of both revisions. So far its base has signed off on revision A
+(run 48, SIGNOFF PASS with every check of our own); revision B's base
+sign-off and the fixed revisions' sign-offs have not run yet, and release
+1.2 is not signed off. The section Release 1.2 so far gives its figures.
+
+**Release 1.1, both revisions signed off** (release note
 [doc/release_1.1.rst](doc/release_1.1.rst); release 1.0 is commit 86f7690,
 note [doc/release_1.0.rst](doc/release_1.0.rst); the repository has no
 tags). Release 1.1 keeps 1.0's frozen RTL, outline, pins, macro places and
@@ -98,6 +106,39 @@ timing views are typical-only, so every figure that involves a macro is an
 estimate. The block is flat, so the sign-off command's timing is already
 flat timing of the whole block.
 
+## Release 1.2 so far
+
+The base is release 1.1's flow with spare cells (specification, Spare
+cells) on the same RTL, outline, macro places, pins and clock settings. Run
+48 is `make signoff-a` in a clean clone of 92157d0. Metal fix 1 is a patch
+to a copy of the RTL and bench (eco/metal_fix1/) and one ECO script on each
+revision's routed base (specification, Metal fix 1); its figures below are
+builds in the working tree, checked by partial sign-off runs only (runs/,
+record of runs 48 and 49).
+
+| Figure | Release 1.1, revision A (run 42) | 1.2 base, revision A (run 48) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed; our own checks 10 of 10 |
+| Placed cells other than spares (at most 68,500) | 68,487 | 68,470 |
+| Spare cells | \- | 780 in 60 clusters, 105.0 um² (0.9% of the cell area, 1.1% of the placed cells); farthest logic 39.6 um from a cluster |
+| Cell area | 12,070.4 um² | 12,182.6 um² |
+| Setup at SS / hold at FF | +87.4 / +8.4 ps | +43.7 / +6.6 ps |
+| Insertion clk / clk_axi | 332.1 / 209.4 ps | 335.2 / 212.1 ps |
+| Power (estimate) | 109.384 mW | 108.771 mW |
+| SLVT share | 3.4% | 1.0% |
+| IR drop | 0.97% | 0.97% |
+| Least port slack at SS | `in_valid` +128.8 ps (inputs), `scan_out` +147.1 ps (outputs) | `eg_data[471]` +109.1 ps (lost 132.7 ps, traced in runs/) |
+| Scan chains | 1,236 to 1,237 flops | 1,243 to 1,244 flops, shift clean |
+
+| Metal fix 1 (working-tree builds) | Revision A | Revision B |
+|---|---|---|
+| Spares used | 64 gates of 12 clusters, 2 flops | the same |
+| Nets rerouted, router violations | 124, 0 | 124, 0 |
+| Cells added, removed, resized, moved | 0 (sign-off frozen, `--only`) | not run |
+| Flow setup / hold, fixed against base | +30.2 / +8.8 ps (+31.0 / +8.8) | +20.4 / +8.8 ps (the same) |
+| Equivalence with the patched RTL | sign-off equiv and rtl pass (`--only`) | not run |
+| Bench of the patched copy | 15 of 15 (sign-off `--only bench`) | same RTL |
+
 ## Using the repository
 
 The project needs these installed: the `signoff` command (the project's
@@ -109,12 +150,14 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | Command | What it does |
 |---|---|
 | `make` | Every stage to GDS, the final database with its pictures, and the hand-off views |
-| `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants; the flow through placement with the floorplan and scan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF |
+| `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants; the bench of metal fix 1's patched copy; the flow through placement with the floorplan and scan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF |
 | `make synth`, `floorplan`, `place` | The flow stage by stage; each stage reruns only when the content of its inputs changes |
 | `make cts`, `route`, `eco`, `final`, `gds` | Clock tree, routing, the ECO stage on the routed design, the final database with its DEF, IR estimate and pictures, and the GDS |
 | `make model` | The two Murphi protocol models (outside CI) |
-| `make signoff` | Both revisions in turn. Revision A: every stage to GDS, the whole sign-off command in both modes (it records runs/signoff.csv), and beside it our own checks (floorplan and scan, insertion, outline and SLVT share, scan chains and shift, four-state reset, bad tags in four states, the proof of the final netlist, the proof of the commit tracker's room). Revision B: built from revision A's final database, the sign-off command on its own configuration, the proof of its netlist, its scan chains and shift, the four-state reset, and its own port budgets and changed cells |
-| `make release` | `make signoff` with the sign-off command's release bars on both configurations: the faults of our own checks that need a layout are planted too (revision A's configuration lists them; revision B's lists none), and an open item fails. Run 46 ran it for release 1.1; runs 32 and 33 ran 1.0's one configuration at a time |
+| `make signoff` | The base and revision B, checked against the base's recorded checksums (eco/metal_fix1/base.sha256, written by `make record-base`), then metal fix 1 on both and each fixed revision's sign-off with our own checks (insertion, port nets, scan chains and shift, four-state reset, revision B's changed cells against revision A) |
+| `make signoff-base` | The base's own sign-off, both revisions in turn. Revision A: every stage to GDS, the whole sign-off command in both modes (it records runs/signoff.csv), and beside it our own checks (floorplan and scan, insertion, outline and SLVT share, scan chains and shift, four-state reset, bad tags in four states, the proof of the final netlist, the proof of the commit tracker's room). Revision B: built from revision A's final database, the sign-off command on its own configuration, the proof of its netlist, its scan chains and shift, the four-state reset, and its own port budgets and changed cells |
+| `make release` | `make signoff` with the sign-off command's release bars on the fixed configurations: their faults are planted too, and an open item fails. Run 46 ran it for release 1.1 (then on the two base configurations); runs 32 and 33 ran 1.0's one configuration at a time |
+| `make metal-fix1-a`, `metal-fix1-b` | Metal fix 1 on a revision's base: the patched copy (`metal-fix1-source`), its synthesis, the ECO script, the GDS and the picture, into build/metal_fix1 |
 | `make revb` | Revision B, the ECO script in eco/ on revision A's final database, into build/revb |
 | `make views` | The hand-off views of each revision in build/views/a and build/views/b: database, DEF, GDS, netlist, abstract LEF, pin order, an SDC for each mode, and a timing model and SPEF for SS and FF, each corner in a session of its own (specification, Hand-off views); `make views-timing` times them against the sign-off's port slacks after `make signoff` (it passes on both revisions of 1.1, run 47; it failed on 1.0's) |
 | `make scan-flush`, `reset-x`, `bad-tags-gate`, `insertion`, `insertion-revb`, `targets`, `revb-targets` | Our own checks one at a time (tb/gate/README.rst) |
@@ -189,13 +232,35 @@ our own passes on both revisions. These weaknesses stay listed.
   die's 832 windows.
 - Only the functional and scan-shift modes are constrained; a capture mode
   for test patterns would need its own constraints.
-- Revision B's configuration lists no fault of its own, so its release bars
-  plant none.
 - The duplicates tool lists the port lists that the RTL modules and the
   benches repeat, and runs of similar lines in the bank store; they were
-  not merged, since the RTL is frozen. It also lists four shape-level pairs
-  among 1.1's new scripts (argument and table code of
-  scripts/cell_breakdown.py and scripts/estimate_spread.py against older
-  scripts, flow/hold_sample.tcl against flow/spread.tcl, and the clock-tree
-  walk of flow/scan_order.tcl against flow/check_floorplan.tcl); they were
-  not merged.
+  not merged, since the RTL is frozen. Of the four shape-level pairs among
+  1.1's scripts, three were merged in release 1.2. The clock-tree walk of
+  flow/scan_order.tcl and that of flow/check_floorplan.tcl stay apart: the
+  first lists every net from the root to a flop's clock pin to sort the
+  tree's leaves, the second returns only the root. Release 1.2 adds three
+  shape-level pairs: the spare flops' nearest-point loop in flow/spares.tcl
+  against the clk_axi run in flow/scan_stitch.tcl, the DEF rewriting of
+  tests/faults/move_revb_cells.py against tests/faults/swap_slvt.py, and a
+  command-line parsers of two of the fix's scripts (eco/metal_fix1/cones.py
+  and def_nets.py), which read different arguments.
+
+Release 1.2, open so far:
+
+- Revision B's base sign-off, the sign-off of both fixed revisions, their
+  views and views-timing, and one `make release` from a clean checkout have
+  not run.
+- Legalization left one spare flop (`spare_43_flop_1`) 98 um from its
+  cluster on the bottom row east of the AXI window (run 48).
+- The base gave up setup slack (+43.7 ps against +87.4), hold (+6.6 ps
+  against +8.4) and 3.1 ps of clk insertion (14.8 ps left under 350), and
+  `eg_data[471]` lost 132.7 ps of port slack, still within its budget: the
+  tree stage's repair moved and shrank the inverter after its flop (runs/,
+  record of runs 48 and 49).
+- The fix's own proof of the fixed netlist with the equivalence tool ends
+  undecided on the renamed spare flops, so the sign-off command's equiv and
+  rtl checks stand alone for it; a proof on a copy with the spare flops
+  renamed and the unused ones tied passed on both revisions.
+- Release 1.1's loss of `req_data` port slack is traced (runs/, record of
+  runs 48 and 49): a read data net of the descriptor RAM routed beside the
+  flop's output.
