@@ -504,3 +504,14 @@ fill and decap cells. Each run's record is beside this file.
      - 0
      - \-
      - 68,487
+   * - 48
+     - bf414ea, 92157d0
+     - 48
+     - make signoff-a in a clean clone: release 1.2's base with 60 spare clusters (780 cells), SIGNOFF PASS, 29 passed, our own checks 10 of 10
+     - +31.0 (sign-off +43.7)
+     - 0
+     - +8.8 (sign-off +6.6)
+     - 0
+     - 0
+     - 12,183
+     - 68,470 and 780 spares
