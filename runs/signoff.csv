@@ -22,16 +22,16 @@ beira_voq_revb,bench_cycles,8103
 beira_voq_revb,bench_egress_rate_pct,99.679
 beira_voq_revb,bench_grant_latency_max_cycles,5
 beira_voq_revb,bench_ingress_rate_pct,99.92
-beira_voq_revb,cell_area_um2,12070.4
+beira_voq_revb,cell_area_um2,12182.6
 beira_voq_revb,core_area_um2,80579.6
 beira_voq_revb,die_area_um2,80859.7
 beira_voq_revb,excepted_endpoints,8
 beira_voq_revb,exceptions,6
-beira_voq_revb,hold_slack_ns,0.00837
+beira_voq_revb,hold_slack_ns,0.006566
 beira_voq_revb,max_delays_ns,10.889
 beira_voq_revb,period_ns,0.889
-beira_voq_revb,power_mw,109.387
-beira_voq_revb,setup_slack_ns,0.039774
+beira_voq_revb,power_mw,108.774
+beira_voq_revb,setup_slack_ns,0.021788
 beira_voq_revb,synth_cells,53230
-beira_voq_revb,timed_endpoints,86260
-beira_voq_revb,wire_length_um,1.49701e+06
+beira_voq_revb,timed_endpoints,86500
+beira_voq_revb,wire_length_um,1.44034e+06
