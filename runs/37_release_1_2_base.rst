@@ -101,6 +101,37 @@ is on the path. The probe's slacks run 29 to 36 ps below the sign-off's,
 which appears to take the reference register's late latency, so its loss
 reads 139.1 ps.
 
+Run 49: revision B
+------------------
+
+``make signoff-b`` ran at 5b62800 in run 48's clone, on run 48's revision A
+databases, with an empty HOME, from 08:34 to 10:16 UTC. The content stamps
+found revision A's stages unchanged (the commits after 92157d0 add
+documents, records, the fault of revision B and the metal fix's files, none
+an input of the base's stages), so only revision B was built: the ECO script
+moved the 25 pins' buffers and nothing else (flow setup +14.9 ps, hold
++8.8 ps). Its final DEF equals the working tree's (sha256
+982634ccc45286e9…).
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 384 s
+   PASS  slack        36 of 36 items passed, 2933 s
+   SIGNOFF PASS beira_voq_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   ok   changes: 25 of 69250 standard cells changed (0.04%, at most 4%): added 0, resized 0, vt-swapped 0, moved 25, removed 0
+   sign-off of signoff/beira_voq_revb.toml: 7 passed, 0 listed misses, 0 failed
+
+Revision B's setup slack is +21.8 ps (1.1: +39.8), again at ``in_valid``
+into the skid buffer's clock gate, and its hold +6.6 ps, as revision A's.
+The path's data arrives 1.9 ps later, but the gate's clock arrives 37.8 ps
+earlier than in 1.1: the tree builder put the gate three buffers from the
+root where 1.1 had four, and the gate is an ICGx5 of LVT where 1.1's repair
+had chosen an ICGx8DC of SLVT, whose setup and common-path credit left
+23 ps more of the period. Together they cost 17.9 ps. ``req_data`` reads
++75.8 ps in revision B (1.1: +74.4). The figures went into runs/signoff.csv,
+and ``make record-base`` wrote both final DEFs' checksums into
+eco/metal_fix1/base.sha256.
+
 Release 1.1's loss on ``req_data``
 ----------------------------------
 

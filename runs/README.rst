@@ -515,3 +515,14 @@ fill and decap cells. Each run's record is beside this file.
      - 0
      - 12,183
      - 68,470 and 780 spares
+   * - 49
+     - bf414ea, 5b62800
+     - 48
+     - make signoff-b on run 48's revision A: SIGNOFF PASS, 29 passed, our own checks 7 of 7; the base DEFs' checksums recorded
+     - +14.9 (sign-off +21.8)
+     - 0
+     - +8.8 (sign-off +6.6)
+     - 0
+     - 0
+     - 12,183
+     - 68,470 and 780 spares

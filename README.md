@@ -19,10 +19,10 @@ whose final DEF has the same checksum as run 41's (see runs/).
 **Status: release 1.2 under way; release 1.1 is the signed-off release.**
 Release 1.2 adds 60 clusters of spare cells to the base layout and makes
 metal fix 1 (SLVERR for unmapped register words, ID 0x4256_0002) in the
-metal layers of both revisions. So far its base has signed off on revision A
-(run 48, SIGNOFF PASS with every check of our own); revision B's base
-sign-off and the fixed revisions' sign-offs have not run yet, and release
-1.2 is not signed off. The section Release 1.2 so far gives its figures.
+metal layers of both revisions. So far its base has signed off on both revisions
+(runs 48 and 49, SIGNOFF PASS with every check of our own), and the base's
+final DEFs are recorded; the fixed revisions' sign-offs have not all run,
+and release 1.2 is not signed off. The section Release 1.2 so far gives its figures.
 
 **Release 1.1, both revisions signed off** (release note
 [doc/release_1.1.rst](doc/release_1.1.rst); release 1.0 is commit 86f7690,
@@ -110,7 +110,8 @@ flat timing of the whole block.
 
 The base is release 1.1's flow with spare cells (specification, Spare
 cells) on the same RTL, outline, macro places, pins and clock settings. Run
-48 is `make signoff-a` in a clean clone of 92157d0. Metal fix 1 is a patch
+48 is `make signoff-a` in a clean clone of 92157d0, run 49 `make
+signoff-b` at 5b62800 on run 48's revision A. Metal fix 1 is a patch
 to a copy of the RTL and bench (eco/metal_fix1/) and one ECO script on each
 revision's routed base (specification, Metal fix 1); its figures below are
 builds in the working tree, checked by partial sign-off runs only (runs/,
@@ -118,7 +119,8 @@ record of runs 48 and 49).
 
 | Figure | Release 1.1, revision A (run 42) | 1.2 base, revision A (run 48) |
 |---|---|---|
-| Sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed; our own checks 10 of 10 |
+| Sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed; our own checks 10 of 10. Revision B (run 49): SIGNOFF PASS, 29 passed, our own checks 7 of 7, 25 of 69,250 cells moved against revision A |
+| Setup at SS, revision B | +39.8 ps at `in_valid` (run 45) | +21.8 ps at `in_valid` (run 49) |
 | Placed cells other than spares (at most 68,500) | 68,487 | 68,470 |
 | Spare cells | \- | 780 in 60 clusters, 105.0 um² (0.9% of the cell area, 1.1% of the placed cells); farthest logic 39.6 um from a cluster |
 | Cell area | 12,070.4 um² | 12,182.6 um² |
@@ -247,9 +249,11 @@ our own passes on both revisions. These weaknesses stay listed.
 
 Release 1.2, open so far:
 
-- Revision B's base sign-off, the sign-off of both fixed revisions, their
-  views and views-timing, and one `make release` from a clean checkout have
-  not run.
+- The sign-off of both fixed revisions, their views-timing, and one `make
+  release` from a clean checkout have not all run.
+- Revision B's setup slack fell to +21.8 ps (1.1: +39.8) at `in_valid`, whose
+  clock gate in the skid buffer is now clocked 37.8 ps earlier by the new
+  tree (runs/, record of runs 48 and 49).
 - Legalization left one spare flop (`spare_43_flop_1`) 98 um from its
   cluster on the bottom row east of the AXI window (run 48).
 - The base gave up setup slack (+43.7 ps against +87.4), hold (+6.6 ps
