@@ -124,10 +124,10 @@ moved the 25 pins' buffers and nothing else (flow setup +14.9 ps, hold
 Revision B's setup slack is +21.8 ps (1.1: +39.8), again at ``in_valid``
 into the skid buffer's clock gate, and its hold +6.6 ps, as revision A's.
 The path's data arrives 1.9 ps later, but the gate's clock arrives 37.8 ps
-earlier than in 1.1: the tree builder put the gate three buffers from the
-root where 1.1 had four, and the gate is an ICGx5 of LVT where 1.1's repair
-had chosen an ICGx8DC of SLVT, whose setup and common-path credit left
-23 ps more of the period. Together they cost 17.9 ps. ``req_data`` reads
+earlier than in 1.1, because the tree builder put the gate three buffers
+from the root where 1.1 had four. The setup and common-path terms of the
+new gate, an ICGx5 of LVT where 1.1 had an ICGx8DC of SLVT, gave 23 ps of
+that back, so the path lost 17.9 ps. ``req_data`` reads
 +75.8 ps in revision B (1.1: +74.4). The figures went into runs/signoff.csv,
 and ``make record-base`` wrote both final DEFs' checksums into
 eco/metal_fix1/base.sha256.
