@@ -253,9 +253,9 @@ own.
        links into them.
      - Don't-touch on spare gates and tie cells only. The spare flops stay
        free, and the don't-use list keeps them from resizing.
-     - run 48 (base, revision A) through the tree, routing and sign-off,
-       with 120 spare flops on the tree and in the chains; scan chain and
-       shift checks of runs 48 and 49
+     - runs 48 and 49 (the base's sign-off on both revisions) through the
+       tree, routing and sign-off, with 120 spare flops on the tree and in
+       the chains; their scan chain and shift checks
    * - S2
      - medium
      - The response ports are constant in the base, so their only cell is a
