@@ -109,7 +109,11 @@ flat timing of the whole block.
 ## Release 1.2 so far
 
 The base is release 1.1's flow with spare cells (specification, Spare
-cells) on the same RTL, outline, macro places, pins and clock settings. Run
+cells) on the same RTL, outline, macro places, pins and clock settings. The
+base is commit 92157d0: no input of its flow has changed since, and its
+final DEFs (sha256 91ce38e7… for revision A, 982634cc… for revision B) are
+recorded in eco/metal_fix1/base.sha256, against which `make signoff` checks
+every rebuild. Run
 48 is `make signoff-a` in a clean clone of 92157d0, run 49 `make
 signoff-b` at 5b62800 on run 48's revision A. Metal fix 1 is a patch
 to a copy of the RTL and bench (eco/metal_fix1/) and one ECO script on each
