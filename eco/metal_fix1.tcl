@@ -273,7 +273,8 @@ source $map_dir/patch_gates.tcl
 
 # NETS OF THE BASE
 # Each input of the patch logic is a net of the base. An input port is taken behind
-# its port buffer, which is the net that the base's own logic reads.
+# its port buffer, a BUF or an HB delay cell, which is the net that the base's own
+# logic reads: a gate on the port net itself would meet the pin unbuffered.
 set signal_nets {}
 dict for {signal binding} $patch_inputs {
   lassign $binding kind name pin
@@ -287,9 +288,10 @@ dict for {signal binding} $patch_inputs {
     port {
       set net [[$block findBTerm $name] getNet]
       set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] == 1 && [string match BUF* [cell_kind [[lindex $loads 0] getInst]]]} {
-        set net [[output_of [[lindex $loads 0] getInst]] getNet]
+      if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [cell_kind [[lindex $loads 0] getInst]]]} {
+        error "metal fix: input port $name has no port buffer as its one load"
       }
+      set net [[output_of [[lindex $loads 0] getInst]] getNet]
     }
     spare_q {
       continue
