@@ -526,3 +526,14 @@ fill and decap cells. Each run's record is beside this file.
      - 0
      - 12,183
      - 68,470 and 780 spares
+   * - 50
+     - bf414ea, 3fc1e5c
+     - 48
+     - make signoff-fix-a on run 48's base: metal fix 1 on revision A, 124 nets rerouted; the command failed electrical's port buffers (a spare gate on the s_axi_bready port net), fixed in 78c3be1; our own checks 5 of 5
+     - +30.2 (flow)
+     - 0
+     - +8.8 (flow)
+     - 0
+     - 0
+     - 12,183
+     - 68,470 and 780 spares

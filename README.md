@@ -136,13 +136,17 @@ record of runs 48 and 49).
 | Least port slack at SS | `in_valid` +128.8 ps (inputs), `scan_out` +147.1 ps (outputs) | `eg_data[471]` +109.1 ps (lost 132.7 ps, traced in runs/) |
 | Scan chains | 1,236 to 1,237 flops | 1,243 to 1,244 flops, shift clean |
 
+<img src="doc/images/metal_fix1_a.png" width="480" alt="Revision A with metal fix 1">
+
+*Revision A with metal fix 1, as `make metal-fix1-a` builds it at 78c3be1 on the base of run 48 (the picture is drawn by that target): the 60 spare clusters framed in green, the 66 spares that the fix uses in magenta among the AXI registers at the south window. The box near the south edge under bank 3 is the one spare flop that legalization took from its cluster.*
+
 | Metal fix 1 (working-tree builds) | Revision A | Revision B |
 |---|---|---|
 | Spares used | 64 gates of 12 clusters, 2 flops | the same |
 | Nets rerouted, router violations | 124, 0 | 124, 0 |
-| Cells added, removed, resized, moved | 0 (sign-off frozen, `--only`) | not run |
+| Cells added, removed, resized, moved | 0 (sign-off frozen, run 50, and `--only` after the fix) | not run |
 | Flow setup / hold, fixed against base | +30.2 / +8.8 ps (+31.0 / +8.8) | +20.4 / +8.8 ps (the same) |
-| Equivalence with the patched RTL | sign-off equiv and rtl pass (`--only`) | not run |
+| Equivalence with the patched RTL | sign-off equiv and rtl pass (run 50, and `--only` after the fix) | not run |
 | Bench of the patched copy | 15 of 15 (sign-off `--only bench`) | same RTL |
 
 ## Using the repository
@@ -254,7 +258,12 @@ our own passes on both revisions. These weaknesses stay listed.
 Release 1.2, open so far:
 
 - The sign-off of both fixed revisions, their views-timing, and one `make
-  release` from a clean checkout have not all run.
+  release` from a clean checkout have not run to a verdict. Run 50, the
+  first whole sign-off of revision A's fixed layout, failed electrical's
+  port buffers: the ECO script wired a spare gate to the `s_axi_bready`
+  port net, whose port cell is an HB1xp67 that the script did not take for
+  a buffer. The script is fixed (78c3be1) and both fixed layouts rebuilt,
+  but their whole sign-off has not run again (runs/, record of run 50).
 - Revision B's setup slack fell to +21.8 ps (1.1: +39.8) at `in_valid`, whose
   clock gate in the skid buffer is now clocked 37.8 ps earlier by the new
   tree (runs/, record of runs 48 and 49).
