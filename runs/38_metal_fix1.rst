@@ -12,7 +12,7 @@ d91aca6c74e6f906…): 64 spare gates of 12 clusters and two spare flops,
 
 Every one of our own checks beside the command passed (insertion, port
 nets, scan chains, scan shift, and the four-state reset of the patched RTL
-and the fixed netlist). The command's checks that had ended by 11:45:
+and the fixed netlist). The command's checks that had ended by 11:56:
 
 .. code-block:: text
 
@@ -29,6 +29,9 @@ and the fixed netlist). The command's checks that had ended by 11:45:
    FAIL  electrical   12 of 13 items passed, 3033 s
            fail port_buffers: 1 ports meet logic with no buffer or pad between: s_axi_bready
    PASS  slack        36 of 36 items passed, 3037 s
+   PASS  clocks       16 of 16 items passed, 5370 s
+   PASS  sdc          20 of 20 items passed, 5371 s
+   PASS  macros       19 of 19 items passed, 5453 s
 
 The frozen check found no cell added, removed, resized or moved and 124
 nets rerouted, the goals' bounds. The failure is the script's: it takes each
@@ -40,8 +43,8 @@ within the 10 um that the check allows. The script now takes a BUF or an HB
 port cell and stops on an input port without one (78c3be1). Rebuilt, both
 revisions' longest port net is 1.5 um, as in the base, with the same 124
 nets rerouted and flow timing within 0.1 ps. On revision A's rebuilt layout
-the command ran ``--only electrical,frozen,equiv,rtl,structure``: structure,
-equiv, rtl and frozen passed.
+the command ran ``--only electrical,frozen,equiv,rtl,structure``, and all
+five passed (electrical 13 of 13).
 
 Run 50 is therefore not the fix's sign-off. The whole sign-off of both fixed
 revisions, on the rebuilt layouts, is the next run.
