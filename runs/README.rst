@@ -537,3 +537,36 @@ fill and decap cells. Each run's record is beside this file.
      - 0
      - 12,183
      - 68,470 and 780 spares
+   * - 51
+     - bf414ea, 3c367b8
+     - 48
+     - make release in a clean clone with an empty build folder: base A and B rebuilt to their recorded checksums, metal fix 1 on both; revision A's fixed configuration passed 30 checks and failed the record (no recorded row), revision B's release sign-off stopped; our own checks 5 of 5 on A
+     - +43.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 12,183
+     - 68,470 and 780 spares
+   * - 52
+     - bf414ea, 3c367b8
+     - 48
+     - make signoff-fix-b on run 51's build: metal fix 1 on revision B, SIGNOFF PASS, 29 passed, row recorded; our own checks 6 of 6; views-timing passes
+     - +20.9
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 12,183
+     - 68,470 and 780 spares
+   * - 53
+     - bf414ea, 3c367b8
+     - 48
+     - make signoff-fix-a on run 51's build: metal fix 1 on revision A, SIGNOFF PASS, 29 passed, row recorded; our own checks 5 of 5; views-timing passes (run 51's views)
+     - +43.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 12,183
+     - 68,470 and 780 spares
