@@ -265,9 +265,10 @@ own.
      - Each response bit gets a BUFx2 beside its pin in the base, fed by a
        tie cell and don't-touch, with a ``clk_axi`` cluster at that end of
        the pin window. The fix rewires only the buffer's input.
-     - port-net check of the fixed layouts (``make port-nets-fix-a``: longest
-       port net 4.4 um); ``make views-timing`` on the fixed revisions, not
-       run yet
+     - port-net check of the fixed layouts (longest port net 1.5 um, runs
+       52 and 53); ``make views-timing`` on both fixed revisions (views of
+       run 51's and run 52's layouts: models within 1.0 ps of the flat
+       block)
    * - S3
      - medium
      - A read of an unmapped word accepted in the cycle in which a write to
@@ -302,5 +303,6 @@ own.
      - The base RTL and scripts stay as they are. The RTL and bench change is
        a patch that make applies to a copy, and each fixed revision has its
        own sign-off configuration.
-     - ``make signoff`` from a clean checkout with an empty build folder,
-       whose base DEFs must match the recorded checksums (not run yet)
+     - run 51, ``make release`` from a clean checkout with an empty build
+       folder: both rebuilt base DEFs matched the recorded checksums before
+       the fix was made (its release verdict is open, see the README)

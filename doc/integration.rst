@@ -490,10 +490,11 @@ order follows the layout, and the layout flow lists it.
 Spare cells and metal fixes
 ---------------------------
 
-Release 1.2, which is being built now, adds spare cells to the base layout so
-that a late logic change can be made in the metal layers alone, and carries
-one such change, metal fix 1, on both revisions. The views and figures above
-stay release 1.1's until release 1.2 is signed off.
+Release 1.2 adds spare cells to the base layout so that a late logic change
+can be made in the metal layers alone, and carries one such change, metal
+fix 1, on both revisions. Both fixed revisions have signed off (runs 52 and
+53), but release 1.2's release run has not passed yet, so the views and
+figures above stay release 1.1's until it does.
 
 - The base has 60 clusters of 13 spare cells (780 cells, 105.0 um2, run 48):
   two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an XOR2 and a BUFx2
@@ -510,8 +511,18 @@ stay release 1.1's until release 1.2 is signed off.
   SLVERR and reads ID as 0x4256_0002 (interface specification, Metal fix 1).
   It uses 64 spare gates of 12 clusters and two spare flops, and reroutes 124
   nets. No cell is added, moved or resized, so only the metal and via masks
-  change. Its layouts are built on both revisions and have not been signed
-  off yet.
+  change; the sign-off's frozen check keeps the base layers, clock tree,
+  pins, pin order and outline of each revision's base DEF (runs 52 and 53).
+- With the fix, ``s_axi_bready`` feeds the write response flop. Against the
+  base's sign-off (revision B, run 49 against run 52, each port's worst
+  path in functional mode), its SS setup slack fell from +684.0 to
+  +470.4 ps, the least of the AXI inputs; ``s_axi_bvalid`` lost 12.9 ps,
+  ``s_axi_rready`` 8.9 ps and ``scan_in[7]`` 8.3 ps, and every other port
+  moved by less than 5 ps. At FF hold ``s_axi_rready`` fell from +42.6 to
+  +25.0 ps, and no other port moved by more than 1.1 ps. The fixed
+  revisions' models read within 1.0 ps of the flat block at
+  SS and 0.8 ps at FF on every ``clk`` port, and ``make views-timing``
+  passes on both (run 51's views of revision A, run 52's of revision B).
 - A fixed block has bit 1 of each response live. A top that tied the
   responses off, or that checks them only for OKAY, must handle SLVERR.
 

@@ -19,10 +19,16 @@ whose final DEF has the same checksum as run 41's (see runs/).
 **Status: release 1.2 under way; release 1.1 is the signed-off release.**
 Release 1.2 adds 60 clusters of spare cells to the base layout and makes
 metal fix 1 (SLVERR for unmapped register words, ID 0x4256_0002) in the
-metal layers of both revisions. So far its base has signed off on both revisions
-(runs 48 and 49, SIGNOFF PASS with every check of our own), and the base's
-final DEFs are recorded; the fixed revisions' sign-offs have not all run,
-and release 1.2 is not signed off. The section Release 1.2 so far gives its figures.
+metal layers of both revisions. Its base has signed off on both revisions
+(runs 48 and 49), and a clean `make release` (run 51) rebuilt both base DEFs
+byte for byte against their recorded checksums. Both fixed revisions have
+signed off with the sign-off command's record (run 52 for revision B, run 53
+for revision A; SIGNOFF PASS with every check of our own), and their views
+time within the 5 ps bar. The release bars have not passed yet: run 51's
+revision A passed every check but the record, since the fixed configurations
+had no row in runs/signoff.csv before runs 52 and 53, so release 1.2 is not
+signed off until `make release` runs again. The section Release 1.2 so far
+gives its figures.
 
 **Release 1.1, both revisions signed off** (release note
 [doc/release_1.1.rst](doc/release_1.1.rst); release 1.0 is commit 86f7690,
@@ -118,8 +124,9 @@ every rebuild. Run
 signoff-b` at 5b62800 on run 48's revision A. Metal fix 1 is a patch
 to a copy of the RTL and bench (eco/metal_fix1/) and one ECO script on each
 revision's routed base (specification, Metal fix 1); its figures below are
-builds in the working tree, checked by partial sign-off runs only (runs/,
-record of runs 48 and 49).
+the sign-off of runs 52 and 53 in a clean clone of 3c367b8, on the layouts
+that run 51's `make release` built there from an empty build folder (runs/,
+records of runs 48 to 53).
 
 | Figure | Release 1.1, revision A (run 42) | 1.2 base, revision A (run 48) |
 |---|---|---|
@@ -138,16 +145,20 @@ record of runs 48 and 49).
 
 <img src="doc/images/metal_fix1_a.png" width="480" alt="Revision A with metal fix 1">
 
-*Revision A with metal fix 1, as `make metal-fix1-a` builds it at 78c3be1 on the base of run 48 (the picture is drawn by that target): the 60 spare clusters framed in green, the 66 spares that the fix uses in magenta among the AXI registers at the south window. The box near the south edge under bank 3 is the one spare flop that legalization took from its cluster.*
+*Revision A with metal fix 1, as `make metal-fix1-a` builds it at 78c3be1 on the base of run 48 (the picture is drawn by that target; run 51 rebuilt the same fixed DEF from a clean checkout): the 60 spare clusters framed in green, the 66 spares that the fix uses in magenta among the AXI registers at the south window. The box near the south edge under bank 3 is the one spare flop that legalization took from its cluster.*
 
-| Metal fix 1 (working-tree builds) | Revision A | Revision B |
+| Metal fix 1 | Revision A (run 53) | Revision B (run 52) |
 |---|---|---|
+| Sign-off | SIGNOFF PASS, 29 passed, our own checks 5 of 5; with the release bars (run 51) 30 passed and record failed, for want of a recorded row | SIGNOFF PASS, 29 passed, our own checks 6 of 6 |
 | Spares used | 64 gates of 12 clusters, 2 flops | the same |
-| Nets rerouted, router violations | 124, 0 | 124, 0 |
-| Cells added, removed, resized, moved | 0 (sign-off frozen, run 50, and `--only` after the fix) | not run |
-| Flow setup / hold, fixed against base | +30.2 / +8.8 ps (+31.0 / +8.8) | +20.4 / +8.8 ps (the same) |
-| Equivalence with the patched RTL | sign-off equiv and rtl pass (run 50, and `--only` after the fix) | not run |
-| Bench of the patched copy | 15 of 15 (sign-off `--only bench`) | same RTL |
+| Frozen against the base DEF | base layers, clock tree, pins, pin order and outline kept; 0 cells added, removed, resized or moved; 124 nets rerouted | the same |
+| Setup at SS / hold at FF | +43.7 / +6.9 ps (base +43.7 / +6.6) | +20.9 / +6.9 ps at `in_valid` (base +21.8 / +6.6) |
+| Insertion clk / clk_axi | 335.3 / 212.9 ps (base 335.2 / 212.1) | the same |
+| Power, wire length | 108.774 mW, 1.4407 m (base 108.771 mW, 1.4399 m) | 108.776 mW, 1.4412 m |
+| Bench, coverage, mutants of the patched copy | 15 of 15; 100% lines, 98.8% branches; 29 of 30, 20 of 20 | same RTL |
+| Equivalence with the patched RTL | sign-off equiv and rtl pass | sign-off equiv and rtl pass |
+| Views against the flat block | `make views-timing` passes; models within 1.0 ps at SS, 0.8 ps at FF | the same |
+| Least `s_axi_*` input slack at SS | +470.4 ps at `s_axi_bready` (base +684.0; 1.1's least, +572.3 at `s_axi_rready`) | the same |
 
 ## Using the repository
 
@@ -166,10 +177,10 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make signoff` | The base and revision B, checked against the base's recorded checksums (eco/metal_fix1/base.sha256, written by `make record-base`), then metal fix 1 on both and each fixed revision's sign-off with our own checks (insertion, port nets, scan chains and shift, four-state reset, revision B's changed cells against revision A) |
 | `make signoff-base` | The base's own sign-off, both revisions in turn. Revision A: every stage to GDS, the whole sign-off command in both modes (it records runs/signoff.csv), and beside it our own checks (floorplan and scan, insertion, outline and SLVT share, scan chains and shift, four-state reset, bad tags in four states, the proof of the final netlist, the proof of the commit tracker's room). Revision B: built from revision A's final database, the sign-off command on its own configuration, the proof of its netlist, its scan chains and shift, the four-state reset, and its own port budgets and changed cells |
-| `make release` | `make signoff` with the sign-off command's release bars on the fixed configurations: their faults are planted too, and an open item fails. Run 46 ran it for release 1.1 (then on the two base configurations); runs 32 and 33 ran 1.0's one configuration at a time |
+| `make release` | `make signoff` with the sign-off command's release bars on the fixed configurations: their faults are planted too, and an open item fails. Run 46 ran it for release 1.1 (then on the two base configurations); run 51 for 1.2, which failed the record for want of the fixed configurations' rows (since recorded by runs 52 and 53); runs 32 and 33 ran 1.0's one configuration at a time |
 | `make metal-fix1-a`, `metal-fix1-b` | Metal fix 1 on a revision's base: the patched copy (`metal-fix1-source`), its synthesis, the ECO script, the GDS and the picture, into build/metal_fix1 |
 | `make revb` | Revision B, the ECO script in eco/ on revision A's final database, into build/revb |
-| `make views` | The hand-off views of each revision in build/views/a and build/views/b: database, DEF, GDS, netlist, abstract LEF, pin order, an SDC for each mode, and a timing model and SPEF for SS and FF, each corner in a session of its own (specification, Hand-off views); `make views-timing` times them against the sign-off's port slacks after `make signoff` (it passes on both revisions of 1.1, run 47; it failed on 1.0's) |
+| `make views` | The hand-off views of each revision in build/views/a and build/views/b, and of each fixed revision in build/views/fix_a and fix_b: database, DEF, GDS, netlist, abstract LEF, pin order, an SDC for each mode, and a timing model and SPEF for SS and FF, each corner in a session of its own (specification, Hand-off views); `make views-timing` times them against the sign-off's port slacks after `make signoff` (it passes on both revisions of 1.1, run 47, and on both fixed revisions of 1.2, runs 51 and 52; it failed on 1.0's) |
 | `make scan-flush`, `reset-x`, `bad-tags-gate`, `insertion`, `insertion-revb`, `targets`, `revb-targets` | Our own checks one at a time (tb/gate/README.rst) |
 | `make prove-commit-room` | The k-induction proof that the commit tracker never fills (outside CI, tb/README.rst) |
 | `make spread` | Flow against sign-off slack at every endpoint, after a sign-off run (specification, Repair margins) |
@@ -257,14 +268,23 @@ our own passes on both revisions. These weaknesses stay listed.
 
 Release 1.2, open so far:
 
-- The sign-off of both fixed revisions, their views-timing, and one `make
-  release` from a clean checkout have not run to a verdict. Run 50, the
-  first whole sign-off of revision A's fixed layout, failed electrical's
-  port buffers: the ECO script wired a spare gate to the `s_axi_bready`
-  port net, whose port cell is an HB1xp67 that the script did not take for
-  a buffer. The script is fixed (78c3be1) and both fixed layouts rebuilt,
-  but their whole sign-off has not run again (runs/, record of run 50).
-- Revision B's setup slack fell to +21.8 ps (1.1: +39.8) at `in_valid`, whose
+- The release bars have not passed on release 1.2. Run 51, `make release`
+  from a clean checkout of 3c367b8, rebuilt the base byte for byte and
+  passed every check of revision A's fixed configuration but the record,
+  which found no row for it in runs/signoff.csv; revision B's release
+  sign-off was stopped, since it would fail the same way. Runs 52 and 53
+  then signed off both fixed revisions with the record, and their rows are
+  committed; `make release` has to run again from a clean checkout (about
+  3.5 hours). Run 50 had failed electrical's port buffers on the first fixed
+  layout (fixed in 78c3be1; runs/, records of runs 50 to 53).
+- The fix puts `s_axi_bready` into the write response flop's next state:
+  its SS setup slack fell from +684.0 to +470.4 ps, the least of the AXI
+  inputs, and `s_axi_rready`'s FF hold from +42.6 to +25.0 ps, both within
+  budget; no other port moved by more than 13 ps (revision B's sign-off,
+  run 49 against run 52; the integration note, section Spare cells and
+  metal fixes).
+- Revision B's setup slack fell to +21.8 ps in the base and +20.9 ps with the
+  fix (1.1: +39.8) at `in_valid`, whose
   clock gate in the skid buffer is now clocked 37.8 ps earlier by the new
   tree (runs/, record of runs 48 and 49).
 - Legalization left one spare flop (`spare_43_flop_1`) 98 um from its
