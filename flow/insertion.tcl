@@ -1,18 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# The tree is judged at the slow corner alone, with the port budgets that follow it.
-# Insertion is the tree's own delay, so the derates of the constraints are lifted.
-# A routed database is timed on its extracted wires, the tree's on estimates.
+# The tree is judged at the slow corner alone, with the port budgets that follow it
+# and the constraints' derates, so insertion is the late arrival under OCV. A routed
+# database is timed on its extracted wires, the tree's on estimates.
 set ::clock_tree_built 1
 load_stage $env(INSERTION_ODB)
 set_parasitics
 set_propagated_clock [all_clocks]
-foreach kind {-cell_delay -net_delay} {
-  set_timing_derate -early 1.0 $kind
-  set_timing_derate -late 1.0 $kind
-}
-set_timing_derate -early 1.0 -cell_delay [get_lib_cells */fakeram*]
-set_timing_derate -late 1.0 -cell_delay [get_lib_cells */fakeram*]
 if {[info exists env(INSERTION_EXTRACTED)]} {
   extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
 } else {

@@ -89,15 +89,15 @@ set response_buffer    BUFx2_ASAP7_75t_L
 set response_tie       TIELOx1_ASAP7_75t_L
 
 # CLOCK TREE
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers     {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers     {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_ndr         full
 set clock_max_skew    40.0
 set macro_clock_pin   clk
 # The fakeram views ask 50 ps of hold at every corner, and a lead set at the slow
 # corner shrinks to about half at the fast one.
 set macro_clock_lead  110.0
-set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_step  100.0    ;# between repeaters of a macro's clock chain
 set macro_clock_stage_delay 25.0  ;# first guess of a chain's delay, its first repeater
 set macro_clock_wire_delay 0.45   ;# and each um of its way
