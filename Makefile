@@ -412,12 +412,11 @@ estimate-spread: $(FINAL_DIR)/6_final.odb flow/estimate_spread.tcl scripts/estim
 
 # SIGN-OFF
 # Every stage to GDS, then the sign-off command over every check in both modes, and
-# beside it the project's own checks. make signoff-base does so for revision A and then
-# for revision B, which is built from revision A's final database. make signoff builds
-# that base, checks it against the recorded checksums, and signs off metal fix 1 on
-# both revisions (eco/metal_fix1.mk). Each step is a pass, a miss that
-# signoff/pending lists under the step's name, or a fail. The command reads the list
-# itself, and records its figures in runs/signoff.csv, which is committed after the run.
+# beside it the project's own checks. make signoff does so for revision A and then for
+# revision B, which is built from revision A's final database. Each step is a pass, a
+# miss that signoff/pending lists under the step's name, or a fail. The command reads
+# the list itself, and records its figures in runs/signoff.csv, which is committed
+# after the run.
 SIGNOFF_RUN_DIR := build/signoff_run
 # make signoff records its figures in runs/signoff.csv. make release is make signoff
 # with the command's release bars instead: its faults that need a layout run too, an
@@ -459,21 +458,11 @@ define signoff_level
 	 [ $$failed = 0 ]
 endef
 
-.PHONY: signoff signoff-base signoff-a signoff-b release insertion targets equivalence-final
-# The base's own sign-off, run once for a new base and recorded with make record-base
-signoff-base:
+.PHONY: signoff signoff-a signoff-b release insertion targets equivalence-final
+signoff:
 	@status=0; \
 	 $(MAKE) --no-print-directory signoff-a || status=1; \
 	 $(MAKE) --no-print-directory signoff-b || status=1; \
-	 exit $$status
-
-# The fixed revisions, built on the base, which must be the one recorded
-signoff:
-	$(MAKE) --no-print-directory gds final check-floorplan revb
-	$(MAKE) --no-print-directory check-base
-	@status=0; \
-	 $(MAKE) --no-print-directory signoff-fix-a || status=1; \
-	 $(MAKE) --no-print-directory signoff-fix-b || status=1; \
 	 exit $$status
 
 release:
@@ -484,27 +473,21 @@ signoff-a:
 	$(call signoff_level,$(SIGNOFF_RUN_DIR),$(SIGNOFF_CONFIG),$(SIGNOFF_OWN_TARGETS),,$(SIGNOFF_STEPS))
 
 # CONTINUOUS INTEGRATION
-# Each step is a pass or a fail: the sign-off groups that need only the sources
-# (with coverage and mutants), the bench of metal fix 1's patched copy, the flow
-# through placement with the floorplan and scan check,
-# the equivalence proof of the placed netlist, and the early sign-off on the
-# placed DEF. The first two run beside the others to keep CI near 20 minutes. A
-# failing step of our own that signoff/pending lists under its name (a key
-# without a colon) is printed as a listed miss and does not fail CI; the
-# sign-off steps read that list themselves.
+# Each step is a pass or a fail: the sign-off groups that need only the sources (with
+# coverage and mutants), the flow through placement with the floorplan and scan check,
+# the equivalence proof of the placed netlist, and the early sign-off on the placed
+# DEF. The first runs beside the others to keep CI near 20 minutes. A failing step of
+# our own that signoff/pending lists under its name (a key without a colon) is printed
+# as a listed miss and does not fail CI; the sign-off steps read that list themselves.
 SIGNOFF_CONFIG := signoff/beira_voq.toml
 CI_DIR := build/ci
-CI_STEPS := signoff_sources signoff_fix_bench flow equivalence signoff_early
-METAL_FIX1_CONFIG := signoff/beira_voq_metal_fix1.toml
+CI_STEPS := signoff_sources flow equivalence signoff_early
 
 .PHONY: ci
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@( signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 6 \
 	     > $(CI_DIR)/signoff_sources.log 2>&1; echo $$? > $(CI_DIR)/signoff_sources.rc ) &
-	@( { $(MAKE) --no-print-directory metal-fix1-source && \
-	     signoff run $(METAL_FIX1_CONFIG) --only lock,design,bench --out build/signoff/ci_fix -j 4; } \
-	     > $(CI_DIR)/signoff_fix_bench.log 2>&1; echo $$? > $(CI_DIR)/signoff_fix_bench.rc ) &
 	@$(MAKE) --no-print-directory check-floorplan > $(CI_DIR)/flow.log 2>&1; echo $$? > $(CI_DIR)/flow.rc
 	@if [ "$$(cat $(CI_DIR)/flow.rc)" = 0 ]; then \
 	   $(MAKE) --no-print-directory equivalence > $(CI_DIR)/equivalence.log 2>&1; echo $$? > $(CI_DIR)/equivalence.rc; \
@@ -512,7 +495,7 @@ ci:
 	     > $(CI_DIR)/signoff_early.log 2>&1; echo $$? > $(CI_DIR)/signoff_early.rc; \
 	 else for step in equivalence signoff_early; do \
 	   echo "not run: the flow failed" > $(CI_DIR)/$$step.log; echo 1 > $(CI_DIR)/$$step.rc; done; fi
-	@while [ ! -e $(CI_DIR)/signoff_sources.rc ] || [ ! -e $(CI_DIR)/signoff_fix_bench.rc ]; do sleep 5; done
+	@while [ ! -e $(CI_DIR)/signoff_sources.rc ]; do sleep 5; done
 	@passed=0; failed=0; \
 	 for step in $(CI_STEPS); do \
 	   echo "== $$step"; tail -n 25 $(CI_DIR)/$$step.log; \
@@ -526,9 +509,3 @@ ci:
 
 # GATE-LEVEL CHECKS
 include tb/gate/gate.mk
-
-# METAL FIX 1
-# Read last, since its rules are made from the variables above.
-include eco/metal_fix1/source.mk
-include tools/eco_map.mk
-include eco/metal_fix1.mk

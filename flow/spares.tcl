@@ -403,20 +403,44 @@ proc spare_distance {point sites width} {
 }
 
 # RESPONSE PORTS
-# The base ties the AXI response ports low. Each bit gets a buffer of its own beside
-# its pin, fed by its own tie cell and kept through every repair, so that a metal fix
-# rewires only the buffer's input and the port net stays a short stub.
+# A response bit that the RTL ties low gets a buffer of its own beside its pin, fed by
+# its own tie cell and kept through every repair, so that a metal fix rewires only the
+# buffer's input and the port net stays a short stub. Bits driven by logic are left to
+# the port buffers.
+proc tied_port {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set input [[$iterm getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    foreach driver [[$input getNet] getITerms] {
+      if {[$driver isOutputSignal] && ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 proc buffer_response_ports {block} {
   set db [ord::get_db]
   set buffer_master [$db findMaster $::response_buffer]
   set tie_master [$db findMaster $::response_tie]
   set count 0
+  set driven 0
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {![regexp {^(s_axi_[br]resp)\[([0-9]+)\]$} $name -> port bit]} {
       continue
     }
     set net [$bterm getNet]
+    if {![tied_port $net]} {
+      incr driven
+      continue
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set input [[$inst findITerm A] getNet]
@@ -451,8 +475,8 @@ proc buffer_response_ports {block} {
     }
     incr count
   }
-  if {$count != 4} {
-    error "spares: $count response port bits found, 4 expected"
+  if {$count + $driven != 4} {
+    error "spares: [expr {$count + $driven}] response port bits found, 4 expected"
   }
-  puts "response ports: $count bits buffered from tie cells"
+  puts "response ports: $count bits buffered from tie cells, $driven driven by logic"
 }

@@ -68,8 +68,8 @@ reason = "the lockup latch where a chain passes from the clk tree to the clk_axi
 # PORTS THE REGISTER FILE DOES NOT USE
 [[allow]]
 what = "constant_output"
-names = ["s_axi_bresp", "s_axi_rresp"]
-reason = "every AXI4-Lite response is OKAY (interface specification, Registers)"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "only OKAY and SLVERR are answered, so bit 0 of each response is always 0 (interface specification, Registers)"
 
 [[allow]]
 what = "unread_input"

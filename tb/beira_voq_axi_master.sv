@@ -23,17 +23,25 @@ module beira_voq_axi_master (
   input  logic [31:0] s_axi_rdata,
   input  logic [1:0]  s_axi_rresp
 );
+  import beira_voq_tb_pkg::*;
 
   // READY MODES
+  // READY_HOLD keeps a ready low until its response has been valid for
+  // more than hold_edges cycles. READY_PAIRED does the same for both readies
+  // at once, counting the cycles in which both responses are valid, so that
+  // a read and a write complete at one edge.
   localparam int READY_ALWAYS = 0;
   localparam int READY_TOGGLE = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_HOLD   = 3;
+  localparam int READY_PAIRED = 4;
 
   // Transfers give up after this many edges without a handshake.
   localparam int TRANSFER_LIMIT = 200;
 
   int              b_ready_mode;
   int              r_ready_mode;
+  int              hold_edges = 0;
   int              errors = 0;
   bit              abort = 0;             // a reset is coming: running transfers end
   bit              judging = 0;           // a reset has cleared the port at least once
@@ -53,16 +61,32 @@ module beira_voq_axi_master (
   longint          w_edge = -1;
   longint          b_edge = -1;
   longint          ar_edge = -1;
+  longint          r_edge = -1;
   int              aw_count = 0;
   int              w_count = 0;
   int              b_count = 0;
   int              ar_count = 0;
   int              r_count = 0;
+  logic [11:0]     aw_addrs[$];           // addresses of the writes not yet answered
+  logic [11:0]     ar_addrs[$];
+
+  // responses
+  int              b_valid_run = 0;       // consecutive cycles with the response valid
+  int              r_valid_run = 0;
+  int              both_valid_run = 0;
+  int              b_waited = 0;          // cycles with bvalid high and bready low
+  int              r_waited = 0;
+  int              b_okay = 0;
+  int              b_slverr = 0;
+  int              r_okay = 0;
+  int              r_slverr = 0;
 
   // previous edge, for the hold checks
   logic            b_hold;
   logic            r_hold;
+  logic [1:0]      b_hold_resp;
   logic [31:0]     r_hold_data;
+  logic [1:0]      r_hold_resp;
 
   // values the pins take at the next rising edge
   logic            next_aresetn;
@@ -83,7 +107,9 @@ module beira_voq_axi_master (
     r_ready_mode = READY_ALWAYS;
     b_hold = 0;
     r_hold = 0;
+    b_hold_resp = 0;
     r_hold_data = 0;
+    r_hold_resp = 0;
     next_aresetn = 0;
     next_awvalid = 0;
     next_awaddr = 0;
@@ -200,22 +226,44 @@ module beira_voq_axi_master (
       if (logic_cleared() && (s_axi_bvalid || s_axi_rvalid)) begin
         report($sformatf("response valid during the AXI reset (E4 to R3): bvalid %0b rvalid %0b", s_axi_bvalid, s_axi_rvalid));
       end
-      if (s_axi_bresp !== 2'b00) report($sformatf("bresp %0d", s_axi_bresp));
-      if (s_axi_rvalid && s_axi_rresp !== 2'b00) report($sformatf("rresp %0d", s_axi_rresp));
-      if (!s_axi_rvalid && (s_axi_rdata !== 0 || s_axi_rresp !== 2'b00)) begin
+      if (!s_axi_bvalid && s_axi_bresp !== RESP_OKAY) report($sformatf("bresp %0d while bvalid is low", s_axi_bresp));
+      if (!s_axi_rvalid && (s_axi_rdata !== 0 || s_axi_rresp !== RESP_OKAY)) begin
         report($sformatf("rdata %08h rresp %0d while rvalid is low", s_axi_rdata, s_axi_rresp));
       end
       if (s_axi_bvalid && !((aw_count > b_count) && (w_count > b_count))) begin
         report("write response with no write outstanding");
+      end else if (s_axi_bvalid && s_axi_bresp !== expected_resp(aw_addrs[0])) begin
+        report($sformatf("bresp %0d for the write to %03h, expected %0d", s_axi_bresp, aw_addrs[0], expected_resp(aw_addrs[0])));
       end
       if (s_axi_rvalid && !(ar_count > r_count)) begin
         report("read response with no read outstanding");
+      end else if (s_axi_rvalid && s_axi_rresp !== expected_resp(ar_addrs[0])) begin
+        report($sformatf("rresp %0d for the read of %03h, expected %0d", s_axi_rresp, ar_addrs[0], expected_resp(ar_addrs[0])));
       end
       if (!logic_cleared()) begin
         if (b_hold && !s_axi_bvalid) report("bvalid fell before bready");
+        if (b_hold && s_axi_bvalid && s_axi_bresp !== b_hold_resp) report("bresp changed before bready");
         if (r_hold && (!s_axi_rvalid || s_axi_rdata !== r_hold_data)) report("rvalid fell or rdata changed before rready");
+        if (r_hold && s_axi_rvalid && s_axi_rresp !== r_hold_resp) report("rresp changed before rready");
       end
+      if (s_axi_bvalid && !s_axi_bready) b_waited++;
+      if (s_axi_rvalid && !s_axi_rready) r_waited++;
     end
+
+    // response tallies
+    if (judging && b_taken && aw_addrs.size() > 0) begin
+      if (s_axi_bresp === RESP_SLVERR) b_slverr++;
+      else b_okay++;
+    end
+    if (judging && r_taken && ar_addrs.size() > 0) begin
+      if (s_axi_rresp === RESP_SLVERR) r_slverr++;
+      else r_okay++;
+    end
+
+    if (aw_taken) aw_addrs.push_back(s_axi_awaddr);
+    if (ar_taken) ar_addrs.push_back(s_axi_araddr);
+    if (b_taken && aw_addrs.size() > 0) void'(aw_addrs.pop_front());
+    if (r_taken && ar_addrs.size() > 0) void'(ar_addrs.pop_front());
 
     aw_count += aw_taken;
     w_count += w_taken;
@@ -224,7 +272,9 @@ module beira_voq_axi_master (
     r_count += r_taken;
     b_hold = s_axi_bvalid && !s_axi_bready;
     r_hold = s_axi_rvalid && !s_axi_rready;
+    b_hold_resp = s_axi_bresp;
     r_hold_data = s_axi_rdata;
+    r_hold_resp = s_axi_rresp;
 
     // E3 clears the slave, and with it any transfer in progress
     if (!s_axi_aresetn && low_count == 4) begin
@@ -236,18 +286,27 @@ module beira_voq_axi_master (
       b_count = 0;
       ar_count = 0;
       r_count = 0;
+      aw_addrs.delete();
+      ar_addrs.delete();
       b_hold = 0;
       r_hold = 0;
     end
 
+    b_valid_run = (s_axi_bvalid === 1'b1) ? b_valid_run + 1 : 0;
+    r_valid_run = (s_axi_rvalid === 1'b1) ? r_valid_run + 1 : 0;
+    both_valid_run = (s_axi_bvalid === 1'b1 && s_axi_rvalid === 1'b1) ? both_valid_run + 1 : 0;
     case (b_ready_mode)
       READY_TOGGLE: next_bready = !s_axi_bready;
       READY_RANDOM: next_bready = next_random() % 2;
+      READY_HOLD:   next_bready = b_valid_run > hold_edges;
+      READY_PAIRED: next_bready = both_valid_run > hold_edges;
       default:      next_bready = 1'b1;
     endcase
     case (r_ready_mode)
       READY_TOGGLE: next_rready = !s_axi_rready;
       READY_RANDOM: next_rready = next_random() % 2;
+      READY_HOLD:   next_rready = r_valid_run > hold_edges;
+      READY_PAIRED: next_rready = both_valid_run > hold_edges;
       default:      next_rready = 1'b1;
     endcase
   end
@@ -317,6 +376,7 @@ module beira_voq_axi_master (
       end
       if (ar_done && s_axi_rready && s_axi_rvalid === 1'b1 && ar_edge < coming) begin
         data = s_axi_rdata;
+        r_edge = coming;
         done = 1;
       end
       if (abort || done || step > TRANSFER_LIMIT) begin

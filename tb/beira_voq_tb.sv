@@ -70,6 +70,8 @@ module beira_voq_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_TOGGLE = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_HOLD   = 3;
+  localparam int READY_PAIRED = 4;
 
   // Edges allowed for the last byte to leave, on top of 2 x CLOSE_AGE + 16,
   // 2 x REQ_AGE + 16 and four edges a cell. It covers the commit pipeline,
@@ -1012,6 +1014,8 @@ module beira_voq_tb;
              test_name, beats_taken, cells_seen, model.closed_cells, requests_seen, idle_grants, same_edge_grants);
     $display("checks: %0d early and %0d late close bounds, %0d aged requests, %0d truncated ends",
              model.early_close_checks, model.late_close_checks, model.aged_checks, model.truncated_ends);
+    $display("responses: %0d OKAY and %0d SLVERR on B, %0d OKAY and %0d SLVERR on R",
+             axi.b_okay, axi.b_slverr, axi.r_okay, axi.r_slverr);
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1138,6 +1142,7 @@ module beira_voq_tb;
       "reset_axi_transfer": test_reset_axi_transfer();
       "reset_lengths":      test_reset_lengths();
       "axi_registers":      test_axi_registers();
+      "axi_responses":      test_axi_responses();
       "framing":            test_framing();
       "grants":             test_grants();
       "bad_tags":           test_bad_tags();
@@ -1151,6 +1156,7 @@ module beira_voq_tb;
   `include "beira_voq_test_reset_lengths.svh"
   `include "beira_voq_test_close_race.svh"
   `include "beira_voq_test_bad_tags.svh"
+  `include "beira_voq_test_axi_responses.svh"
 
   // SUSTAINED WORKLOAD
   // Light traffic first gives grants that find nothing waiting. The queues
@@ -1860,6 +1866,9 @@ module beira_voq_tb;
     drain("registers");
     check_counters("registers");
     check_free_cells("registers");
+
+    // The sign-off bench has no run to spare, so the response cases run here.
+    test_axi_responses();
   endtask
 
   // A read taken at the same edge as the later of the two write channels

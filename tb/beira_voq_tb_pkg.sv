@@ -29,12 +29,30 @@ package beira_voq_tb_pkg;
   localparam logic [11:0] ADDR_GRANT_DROPS   = 12'h030;
   localparam logic [11:0] ADDR_FREE_CELLS    = 12'h034;
 
-  localparam logic [31:0] ID_VALUE     = 32'h4256_0001;
+  localparam logic [31:0] ID_VALUE     = 32'h4256_0002;
   localparam logic [31:0] CONFIG_CELLS = 32'h0100_0000;
 
   localparam int CLOSE_AGE_RESET     = 1024;
   localparam int REQ_THRESHOLD_RESET = 4;
   localparam int REQ_AGE_RESET       = 256;
+
+  // RESPONSES
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // Bits 1:0 of the address are ignored, bits 11:2 are not.
+  function automatic bit mapped_word(logic [11:0] addr);
+    case ({addr[11:2], 2'b00})
+      ADDR_ID, ADDR_CONFIG, ADDR_CLOSE_AGE, ADDR_REQ_THRESHOLD, ADDR_REQ_AGE,
+      ADDR_ERR_BAD_VOQ, ADDR_ERR_SHORT, ADDR_ERR_TRUNCATED, ADDR_ERR_STRAY,
+      ADDR_GRANT_DROPS, ADDR_FREE_CELLS: return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] expected_resp(logic [11:0] addr);
+    return mapped_word(addr) ? RESP_OKAY : RESP_SLVERR;
+  endfunction
 
   // INGRESS BEAT
   typedef struct packed {

@@ -64,7 +64,7 @@ module beira_voq_reset_x_tb;
   localparam logic [11:0] ADDR_THRESHOLD  = 12'h014;
   localparam logic [11:0] ADDR_REQ_AGE    = 12'h018;
   localparam logic [11:0] ADDR_FREE_CELLS = 12'h034;
-  localparam logic [31:0] ID_VALUE        = 32'h4256_0001;
+  localparam logic [31:0] ID_VALUE        = 32'h4256_0002;
   localparam int          AGE             = 32;    // CLOSE_AGE and REQ_AGE while running
 
   // CLOCK
