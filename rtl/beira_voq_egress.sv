@@ -16,9 +16,6 @@ module beira_voq_egress
   input  logic [BEAT_BITS-1:0] row_north,     // banks 0 and 1 merged
   input  logic [BEAT_BITS-1:0] row_south,     // banks 2 and 3 merged
 
-  // CREDIT WINDOW
-  output logic                 cell_sent,     // high with eg_last
-
   // EGRESS PORT
   output logic                 eg_valid,
   output logic                 eg_first,
@@ -114,14 +111,6 @@ module beira_voq_egress
     eg_voq <= beat_out ? hold_voq : '0;
     eg_desc <= beat_out ? desc_register : '0;
     eg_data <= beat_out ? masked : '0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cell_sent <= 1'b0;
-    end else begin
-      cell_sent <= hold_valid && hold_beat == 2'd3;
-    end
   end
 
 endmodule

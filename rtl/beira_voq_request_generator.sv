@@ -22,8 +22,8 @@ module beira_voq_request_generator
   output logic [WINDOW_BITS-1:0]            raise_count,
   output logic                              age_tick,
 
-  // EGRESS
-  input  logic                              cell_sent,        // last beat of a cell on the egress port
+  // DEQUEUE
+  input  logic                              last_issue,       // a cell's bank 3 read is issued at the next edge
 
   // REQUEST PORT
   output logic                              req_valid,
@@ -142,7 +142,7 @@ module beira_voq_request_generator
       if (create) begin
         pointer <= (chosen == POINTER_BITS'(NUM_VOQ - 1)) ? '0 : chosen + 1'b1;
       end
-      window_used <= window_used + (create ? create_count : '0) - WINDOW_BITS'(cell_sent);
+      window_used <= window_used + (create ? create_count : '0) - WINDOW_BITS'(last_issue);
       take_valid <= create;
     end
   end

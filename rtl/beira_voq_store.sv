@@ -274,7 +274,9 @@ module beira_voq_store
   );
 
   // REQUESTS
-  logic cell_sent;
+  // A cell's window slot is freed at the edge that issues its last bank read, so
+  // that the next request is sampled two edges after that read and never before it.
+  // Beat 2 always moves on to beat 3.
 
   beira_voq_request_generator #(
     .NUM_VOQ       (NUM_VOQ)
@@ -292,7 +294,7 @@ module beira_voq_store
     .raise_voq     (raise_voq),
     .raise_count   (raise_count),
     .age_tick      (age_tick),
-    .cell_sent     (cell_sent),
+    .last_issue    (read_bank[2]),
     .req_valid     (req_valid),
     .req_ready     (req_ready),
     .req_data      (req_data)
@@ -335,7 +337,6 @@ module beira_voq_store
     .read_desc  (read_desc),
     .row_north  (merge[1]),
     .row_south  (merge[3]),
-    .cell_sent  (cell_sent),
     .eg_valid   (eg_valid),
     .eg_first   (eg_first),
     .eg_last    (eg_last),

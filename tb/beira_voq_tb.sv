@@ -66,6 +66,7 @@ module beira_voq_tb;
   localparam int GRANT_FAST      = 1;
   localparam int GRANT_RANDOM    = 2;
   localparam int GRANT_SAME_EDGE = 3;
+  localparam int GRANT_DELAYED   = 4;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_TOGGLE = 1;
@@ -134,8 +135,11 @@ module beira_voq_tb;
   int               grant_pointer;
   int               forced_grants[$];
   grant_t           grant_fifo[$];
+  int               grant_delay;                // GRANT_DELAYED: edges from a request to its first grant
+  longint           delayed_edges[$];           // GRANT_DELAYED: one entry a requested cell
+  int               delayed_voqs[$];
   int               requested_total;
-  int               completed_at_request[$];
+  int               started_at_request[$];
   int               started_total;
   int               granted_total;
   int               completed_total;
@@ -231,7 +235,7 @@ module beira_voq_tb;
     cell_active = 0;
     req_hold = 0;
     requested_total = 0;
-    completed_at_request.delete();
+    started_at_request.delete();
     started_total = 0;
     granted_total = 0;
     completed_total = 0;
@@ -509,7 +513,7 @@ module beira_voq_tb;
     int outstanding;
     int threshold_low;
     int threshold_high;
-    int sent_when_made;
+    int read_when_made;
     bit window_full;
     voq = req_data[5:0];
     count = req_data[10:6];
@@ -518,9 +522,12 @@ module beira_voq_tb;
     if (req_data[15:12] != 0) report($sformatf("request %04h has bits 15:12 set", req_data));
     if (voq >= num_voq) report($sformatf("request %04h for queue %0d, NUM_VOQ is %0d", req_data, voq, num_voq));
     if (count < 1 || count > CREDIT_WINDOW) report($sformatf("request %04h asks for %0d cells", req_data, count));
+    // A cell holds its window place up to its last bank read, which is the
+    // edge that samples its eg_first, so started cells no longer count.
     outstanding = requested_total - started_total;
     if (outstanding + count > CREDIT_WINDOW) begin
-      report($sformatf("credit window: request for %0d cells of queue %0d with %0d cells requested and not yet sent", count, voq, outstanding));
+      report($sformatf("credit window: request for %0d cells of queue %0d with %0d cells requested and not yet read out of the banks",
+                       count, voq, outstanding));
     end
     threshold_low = model.req_threshold.min_over(edge_now - 8, edge_now);
     threshold_high = model.req_threshold.max_over(edge_now - 8, edge_now);
@@ -530,16 +537,15 @@ module beira_voq_tb;
     // A request below the threshold that is not aged must fill the window.
     // The block sizes a request when it makes it, which can be while the
     // request before it still waits for req_ready, so the cells counted as
-    // sent are those completed when the request two before was taken. A
-    // window place may also be freed a cycle before the last beat.
-    sent_when_made = (completed_at_request.size() >= 2) ? completed_at_request[completed_at_request.size() - 2] : 0;
-    if (!aged && count < threshold_low && count + (requested_total - sent_when_made) < CREDIT_WINDOW - 1) begin
-      report($sformatf("request for %0d cells of queue %0d below REQ_THRESHOLD %0d, neither aged nor limited by the window (%0d cells not yet sent)",
-                       count, voq, threshold_low, requested_total - sent_when_made));
+    // read out are those started when the request two before was taken.
+    read_when_made = (started_at_request.size() >= 2) ? started_at_request[started_at_request.size() - 2] : 0;
+    if (!aged && count < threshold_low && count + (requested_total - read_when_made) < CREDIT_WINDOW) begin
+      report($sformatf("request for %0d cells of queue %0d below REQ_THRESHOLD %0d, neither aged nor limited by the window (%0d cells not yet read out)",
+                       count, voq, threshold_low, requested_total - read_when_made));
     end
-    completed_at_request.push_back(completed_total);
-    if (completed_at_request.size() > 2) void'(completed_at_request.pop_front());
-    window_full = count + (requested_total - completed_total) >= CREDIT_WINDOW - 1;
+    started_at_request.push_back(started_total);
+    if (started_at_request.size() > 2) void'(started_at_request.pop_front());
+    window_full = count + (requested_total - read_when_made) >= CREDIT_WINDOW;
     credits[voq] += count;
     requested_total += count;
     last_request_edge[voq] = edge_now;
@@ -585,6 +591,7 @@ module beira_voq_tb;
   function automatic void drive_grant(int request_voq);
     int voq;
     voq = -1;
+    if (grant_mode == GRANT_DELAYED && request_voq >= 0) delay_grants(request_voq, last_request_count[request_voq]);
     if (forced_grants.size() > 0) begin
       voq = forced_grants.pop_front();
     end else begin
@@ -592,6 +599,7 @@ module beira_voq_tb;
         GRANT_FAST:      voq = next_credit();
         GRANT_RANDOM:    if (rng.chance(grant_percent)) voq = next_credit();
         GRANT_SAME_EDGE: voq = request_voq;
+        GRANT_DELAYED:   voq = next_delayed();
         default:         voq = -1;
       endcase
     end
@@ -1084,6 +1092,7 @@ module beira_voq_tb;
     beats_taken = 0;
     grant_mode = GRANT_FAST;
     grant_percent = 50;
+    grant_delay = 0;
     req_ready_mode = READY_ALWAYS;
     foreach (credits[i]) credits[i] = 0;
     foreach (last_request_edge[i]) begin
@@ -1147,6 +1156,7 @@ module beira_voq_tb;
       "grants":             test_grants();
       "bad_tags":           test_bad_tags();
       "close_race":         test_close_race();
+      "credit_window":      test_credit_window();
       default:              report($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1157,6 +1167,7 @@ module beira_voq_tb;
   `include "beira_voq_test_close_race.svh"
   `include "beira_voq_test_bad_tags.svh"
   `include "beira_voq_test_axi_responses.svh"
+  `include "beira_voq_test_credit_window.svh"
 
   // SUSTAINED WORKLOAD
   // Light traffic first gives grants that find nothing waiting. The queues
@@ -2216,6 +2227,9 @@ module beira_voq_tb;
     wait_source_empty(200);
     while (forced_grants.size() > 0) @(posedge clk);
     check_counters("saturated counters");
+
+    // The sign-off bench has no run to spare, so the credit window cases run here.
+    test_credit_window();
   endtask
 
 endmodule
