@@ -110,7 +110,7 @@ s_axi_wdata      in    32     Write data
 s_axi_wstrb      in    4      Byte enables
 s_axi_bvalid     out   1      Write response valid
 s_axi_bready     in    1      Write response ready
-s_axi_bresp      out   2      Write response, see Metal fix 1
+s_axi_bresp      out   2      Write response, see Responses
 s_axi_arvalid    in    1      Read address valid
 s_axi_arready    out   1      Read address ready
 s_axi_araddr     in    12     Read address
@@ -118,7 +118,7 @@ s_axi_arprot     in    3      Ignored
 s_axi_rvalid     out   1      Read data valid
 s_axi_rready     in    1      Read data ready
 s_axi_rdata      out   32     Read data
-s_axi_rresp      out   2      Read response, see Metal fix 1
+s_axi_rresp      out   2      Read response, see Responses
 ================ ===== ====== ================================================
 
 Ingress stream
@@ -183,11 +183,12 @@ A queue is closed when all of these hold:
 - no beat of it has been taken for at least CLOSE_AGE cycles.
 
 A close enters only between packets of the stream, that is, after a last beat
-and before the next first beat, whatever queue they belong to. If a first
-beat is waiting, it waits one cycle (``in_ready`` is low for that cycle). The
+and before the next first beat, whatever queue they belong to. A close can
+hold ``in_ready`` low for one cycle, and whether it does is not specified. The
 close happens no earlier than CLOSE_AGE cycles after the queue's last taken
 beat and, while the stream stays between packets, no later than
-2 x CLOSE_AGE + 16 cycles after it.
+2 x CLOSE_AGE + 16 cycles after it. The upper bound holds while the pipeline
+runs, and the cycles in which it is stopped are added to it.
 
 A close and a first beat of the same queue can meet, and the edges at which
 beats are taken decide which one wins. Two edges of the queue are used: L, the
@@ -256,8 +257,10 @@ Credit requests and grants
 --------------------------
 
 A cell is committed when it has ended and all its bytes, its descriptor and
-its link are in memory. The block counts, per queue, the committed cells that
-it has not yet requested. It sends a request for a queue when that count
+its link are in memory. A start or middle beat waits in the input register
+until the next beat is offered, so a cell that it completes is committed only
+after that beat is taken. The block counts, per queue, the committed cells
+that it has not yet requested. It sends a request for a queue when that count
 reaches REQ_THRESHOLD, or when its oldest waiting cell has waited for
 REQ_AGE cycles (the aged bit), and picks between ready queues in round-robin
 order. The age is kept once per queue. It starts at the commit that makes the
@@ -267,9 +270,12 @@ REQ_AGE cycles. A queue becomes
 aged no later than 2 x REQ_AGE + 16 cycles after the later of those two
 events.
 
-The block never has more than 16 cells requested and not yet sent, over all
-queues (the credit window). A request asks for as many cells as the queue has
-waiting and the window allows, at most 16.
+The block never has more than 16 cells requested and not yet read out of the
+banks, over all queues (the credit window). A cell leaves the window at its
+last bank read, which is the edge that samples its ``eg_first``. A request
+asks for as many cells as the queue has waiting and the window allows, at
+most 16. The count and the aged bit are taken when the request is formed,
+which can be while the request before it waits for ``req_ready``.
 
 ======== ===================================================================
 Bits     Field
@@ -281,8 +287,9 @@ Bits     Field
 15:12    Zero
 ======== ===================================================================
 
-``req_data`` holds still while ``req_valid`` is high and ``req_ready`` low,
-and is zero while ``req_valid`` is low. A request is sent once.
+``req_valid`` stays high until ``req_ready`` takes the request. ``req_data``
+holds still while ``req_valid`` is high and ``req_ready`` low, and is zero
+while ``req_valid`` is low. A request is sent once.
 
 A grant gives credit for one cell of ``gnt_voq``. The block sends that
 queue's oldest unsent cell. Grants are served in the order in which they
@@ -301,8 +308,8 @@ Registers
 Registers are 32 bits wide at byte addresses. Address bits 1:0 are ignored.
 Unused bits read as zero. Writes honour ``s_axi_wstrb``. Reads of unmapped
 addresses return zero, and writes to read-only or unmapped addresses are
-ignored. In the base layout every response is OKAY (0). Metal fix 1 answers
-unmapped addresses with SLVERR, as given under Metal fix 1 below.
+ignored. Unmapped addresses are answered with SLVERR, as given under
+Responses below.
 
 ======= ============== ====== ============ ===================================
 Address Name           Access Reset        Contents
@@ -320,41 +327,41 @@ Address Name           Access Reset        Contents
 0x034   FREE_CELLS     RO     256          8:0, cells not in use
 ======= ============== ====== ============ ===================================
 
-- ID reads 0x4256_0001 in the base layout and 0x4256_0002 with metal fix 1.
-  Bits 31:16 identify the block and bits 15:0 give the version.
+- ID reads 0x4256_0002. Bits 31:16 identify the block and bits 15:0 give
+  the version.
 - A value of 0 in CLOSE_AGE or REQ_AGE acts as 1. REQ_THRESHOLD values 0 and
-  above 16 act as 1 and 16.
+  above 16 act as 1 and 16. A new CLOSE_AGE or REQ_AGE applies at once, also
+  to queues already waiting.
 - The five counters saturate at 0xFFFF. They are cleared by the core reset
   only.
 - A read samples the counters and FREE_CELLS at a ``clk`` edge that coincides
   with an ``s_axi_aclk`` edge. An event in the ``clk`` cycle that ends at that
-  edge may or may not be included.
-- FREE_CELLS counts the cells that no queue holds. A queue that has taken
-  traffic always holds one open cell, so FREE_CELLS never returns to 256
-  before a core reset.
+  edge may or may not be included. A framing error is counted when the
+  ingress pipeline handles its beat, which a stop delays.
+- FREE_CELLS counts the cells that no queue holds. A queue that has taken a
+  packet that was not dropped holds one open cell, so once such a packet has
+  been taken FREE_CELLS does not return to 256 before a core reset.
 
 The AXI4-Lite slave takes one write and one read at a time. Write address and
 write data may come in either order or together. Reads and writes proceed
 independently.
 
-Metal fix 1
-~~~~~~~~~~~
+Responses
+~~~~~~~~~
 
-Metal fix 1 is a change of the metal layers only, made on both revisions'
-base layouts with spare cells. It gives software a bus error for a wrong
-register address. The eleven addresses of the table above are the mapped
-words. Every other word of the 4 KB space is unmapped.
+Software gets a bus error for a wrong register address. The eleven addresses
+of the table above are the mapped words. Every other word of the 4 KB space
+is unmapped.
 
-=================================== ============ ============
-Access                              Base layout  Metal fix 1
-=================================== ============ ============
-Read of a mapped word               OKAY (0)     OKAY (0)
-Write of a RW word                  OKAY (0)     OKAY (0)
-Write of a RO word (ignored)        OKAY (0)     OKAY (0)
-Read of an unmapped word (zero)     OKAY (0)     SLVERR (2)
-Write of an unmapped word (ignored) OKAY (0)     SLVERR (2)
-ID                                  0x4256_0001  0x4256_0002
-=================================== ============ ============
+=================================== ============
+Access                              Response
+=================================== ============
+Read of a mapped word               OKAY (0)
+Write of a RW word                  OKAY (0)
+Write of a RO word (ignored)        OKAY (0)
+Read of an unmapped word (zero)     SLVERR (2)
+Write of an unmapped word (ignored) SLVERR (2)
+=================================== ============
 
 - The address is decoded as for the data: bits 11:2 give the word, and bits
   1:0 and ``s_axi_awprot`` or ``s_axi_arprot`` are ignored. The write strobes
@@ -369,13 +376,12 @@ ID                                  0x4256_0001  0x4256_0002
 - A read and a write can complete in the same cycle, and each response is
   decided by its own address. A read of an unmapped word that completes with
   a write of a mapped one answers SLVERR on R and OKAY on B, and the other way
-  round. The read still returns the value from before the write (Where
-  requests meet).
+  round. The data that the read returns is given in Where requests meet.
 - Bit 0 of both responses is always 0, so only SLVERR and OKAY are sent.
 - In reset both responses are 0 from E3 on, as are ``s_axi_rvalid`` and
   ``s_axi_bvalid``. A transfer abandoned by the AXI reset gets no response.
-  The first transfer after a reset can be taken at R3 and is answered as
-  above. The core reset does not change the responses.
+  A transfer offered at R3 is taken then (Resets) and answered as above. The
+  core reset does not change the responses.
 
 Where requests meet
 -------------------
@@ -383,9 +389,11 @@ Where requests meet
 =================================== =========================================
 Case                                Outcome
 =================================== =========================================
-An AXI read and write of one        The read returns the value from before
-register: AR taken at the same      the write.
-edge as the later of AW and W
+An AXI read and write of one        If AR is taken at or before the edge
+register                            that takes the later of AW and W, the
+                                    read returns the value from before the
+                                    write. If AR is taken later, it returns
+                                    the value written.
 A hardware update and a software    Cannot happen: software writes only the
 write of one register               three RW registers, hardware only the
                                     counters and FREE_CELLS.
@@ -420,8 +428,8 @@ pin low, and R0 the first that samples it high again.
 - The rest of the domain is cleared at E3 and runs again from R3. Every
   output is at its reset value after E3, and a transfer taken at or before E2
   is lost.
-- So no port takes a transfer while the logic behind it is in reset, and the
-  first transfer after a reset can happen at R3.
+- So no port takes a transfer while the logic behind it is in reset. Every
+  port's ready is high at R3, so a transfer offered then is taken at R3.
 
 Both pins must be low from power-up, before the first rising edge of ``clk``.
 After that each reset may be applied alone or with the other, and either may
@@ -510,9 +518,24 @@ Every port in scan shift        40% of 10 ns       40% of 10 ns
 Throughput figures
 ------------------
 
-The testbench's sustained workload prints four figures. Each is measured over
-a window that starts after the queues have filled and ends before the source
-stops.
+The testbench's sustained workload prints four figures. It sets CLOSE_AGE to
+4096, REQ_THRESHOLD to 4 and REQ_AGE to 256, and holds ``req_ready`` high.
+Its source sends packets of 2 to 10 beats (65 to 640 bytes) to queues 0 to
+``NUM_VOQ`` - 1, with the queue, the beat count and the bytes of the last beat
+(1 to 64) drawn uniformly, and no gap inside a packet. The run has three
+phases:
+
+- 1,200 cycles of light traffic, with a gap of 1 to 24 idle cycles before 60%
+  of the packets and grants as below,
+- 600 cycles of packets back to back with no grant, which fill the queues,
+- 5,000 cycles of packets back to back with grants as below, after which the
+  source stops.
+
+The scheduler grants one requested and ungranted cell at every edge, taking
+the queues in round-robin order. A request's first grant is sampled at the
+edge that transfers the request (a round trip of zero edges) unless cells of
+other queues are still ungranted. The first three figures are measured over
+the third phase, and ``grant_latency_max_cycles`` over the whole run.
 
 - ``conflict_stall_pct``: cycles with ``in_valid`` high and ``in_ready`` low,
   as a percentage of cycles with ``in_valid`` high. It counts every stall, so

@@ -755,8 +755,9 @@ shift stages move into I2, because the rotate amount is the offset that
 leaves I2's forwarding select.
 
 The residue read into the merge starts at the residue macro's clock, which
-arrives about 50 ps ahead of the flops (see Hold at the macros), and ends at
-the I3 residue register. The same register closes the running-residue loop
+arrives about 110 ps (at SS) ahead of the flops that launch into the macro
+(see Hold at the macros), and ends at the I3 residue register. That register
+also closes the running-residue loop
 through the forwarding select, which is shorter than the macro path.
 
 .. list-table::
@@ -767,29 +768,29 @@ through the forwarding select, which is shorter than the macro path.
      - ps
      - Total
    * - Macro clock ahead of the flop clock
-     - -50
-     - -50
+     - -110
+     - -110
    * - Clock to ``rd_out``, 218 ps with the 10% derate
      - 240
-     - 190
+     - 130
    * - Repeater and about 60 um to the merge
      - 45
-     - 235
+     - 175
    * - Forwarding select (macro, next residue from I3, deferred slot)
      - 45
-     - 280
+     - 220
    * - Merge select below the offset
      - 45
-     - 325
+     - 265
    * - 5% late derate on the last three rows
      - 7
-     - 332
+     - 272
    * - Setup 40, uncertainty 25, clock OCV 8
      - 73
-     - 405
+     - 345
    * - Slack at 889 ps (estimate)
      -
-     - **484**
+     - **544**
 
 Bank read path
 ~~~~~~~~~~~~~~
@@ -809,14 +810,14 @@ the floorplan deal with, and the shallow clock tree (see Clock insertion).
    * - Dequeue address register to the macro pins: clock to Q 115, about
        150 um with repeaters 70, arbiter mux 45, fan-out to the two macros 35,
        about 80 um up the channel 40, derated. Required: macro setup 55,
-       uncertainty 25, OCV 8, macro clock 50 ps early
+       uncertainty 25, OCV 8, macro clock 110 ps early
      - 320
-     - 431
-   * - Macro to read register: macro clock -50, clock to ``rd_out`` 240,
+     - 371
+   * - Macro to read register: macro clock -110, clock to ``rd_out`` 240,
        channel wire 10 and zero-load gate 45, derated. Required: setup 40,
        uncertainty 25, OCV 8
-     - 248
-     - 568
+     - 188
+     - 628
    * - Read register to egress register: clock to Q 115, bank 0 to bank 1
        slice (85 um) 40, row OR 45, M6 run to the east column (up to 165 um)
        75, OR of the rows 45, mask and zero gate 45, local wire 30, derated.
@@ -981,11 +982,15 @@ Hold at the macros
 ~~~~~~~~~~~~~~~~~~
 
 The macro views ask 50 ps of hold on every one of the 2,772 macro inputs
-(8 x 266 + 2 x 264 + 74 + 42). The macros' clock pins hang on the register
-tree and take their clock from the spurs through one buffer, without a clock
-gate or leaf buffer, so it arrives about 50 ps (at SS) ahead of the flops
-that drive their inputs (R11). We meet the hold with this skew rather than
-with thousands of delay cells. The skew shrinks at FF with the tree's delay,
+(8 x 266 + 2 x 264 + 74 + 42). The macros are left out of the clock tree
+synthesis, and each macro clock pin then gets its own chain of repeaters
+(BUFx16f) from a net of the ungated ``clk`` tree: one beside the net's
+driver, one about every 100 um and the last beside the pin. For each pin the
+flow picks the net whose chain brings the clock 110 ps (at SS) ahead of the
+mean latency of the flops that launch into that macro (R11). It times the
+best few nets by a first guess and makes the choice twice, the second time
+with every other chain in place. We meet the hold with this lead rather than
+with thousands of delay cells. The lead shrinks at FF with the clock delay,
 by the ratio of about 0.47.
 
 .. list-table::
@@ -1004,26 +1009,26 @@ by the ratio of about 0.47.
    * - Clock OCV on the two divergent branches
      - 6
      - **71** required
-   * - Skew, 50 ps at SS times 0.47
-     - 24
-     - 24
+   * - Lead, 110 ps at SS times 0.47
+     - 52
+     - 52
    * - Clock to Q at FF, 43 ps less 5%
      - 41
-     - 65
+     - 93
    * - Shortest gate and wire to the pin, 15 ps less 5%
      - 14
-     - **79** arrival
+     - **107** arrival
    * - Margin (estimate)
      -
-     - **8**
+     - **36**
 
-Without the skew each input would arrive at about 55 ps and be 16 ps short.
+Without the lead each input would arrive at about 55 ps and be 16 ps short.
 That is one or two HB1xp67 (16 ps at FF) on each input, 2,800 to 5,500 delay
 cells, each costing about 34 ps of setup at SS on the write path. With the
-skew, HB delay cells go only where a launching flop is faster or closer than
-assumed. The cost of the skew is 50 ps on the paths into the macros, which the
-first row of the bank read path already includes, and it gives 50 ps to the
-read paths.
+lead, HB delay cells go only where a launching flop is faster or closer than
+assumed. The lead costs 110 ps on the paths into the macros, which the first
+row of the bank read path already includes, and gives 110 ps to the read
+paths. These figures rest on the typical-only macro views and are estimates.
 
 Repair margins
 ~~~~~~~~~~~~~~
@@ -1483,14 +1488,13 @@ measured revision B on that layout at sign-off:
 Spare cells
 -----------
 
-From release 1.2 the base layout holds clusters of spare cells, so that a
-logic change found after the base layers are frozen can be made in the metal
-layers alone. A fix synthesizes the changed RTL, maps the new logic onto free
-spares near its fan-in and rewires them. No cell is added, removed, moved or
-resized.
+The layout holds clusters of spare cells, so that a logic change found after
+the base layers are frozen can be made in the metal layers alone. A fix
+synthesizes the changed RTL, maps the new logic onto free spares near its
+fan-in and rewires them. No cell is added, removed, moved or resized.
 
 ================= ==========================================================
-Item              Base layout
+Item              Layout
 ================= ==========================================================
 Cluster           two NAND2x1, two NOR2x1, two INVx1, one AOI22x1, one
                   OAI22x1, one XOR2x1 and one BUFx2, all RVT; two SDFHx1
@@ -1507,8 +1511,9 @@ Flops             clock pin on the root of the domain around them before the
                   the chains
 Repairs           gates and tie cells are don't-touch; the flops are not,
                   and the don't-use list keeps them from resizing
-Response ports    each bit of ``s_axi_bresp`` and ``s_axi_rresp`` has a BUFx2
-                  beside its pin, fed by a tie cell of its own, don't-touch
+Response ports    bit 0 of ``s_axi_bresp`` and ``s_axi_rresp``, which the
+                  RTL ties low, has a BUFx2 beside its pin, fed by a tie
+                  cell of its own, don't-touch
 ================= ==========================================================
 
 - The mix covers what a register fix needs: a decode is a tree of NAND2 and
@@ -1538,31 +1543,28 @@ Response ports    each bit of ``s_axi_bresp`` and ``s_axi_rresp`` has a BUFx2
   structure and crossings need no entries for them.
 - A tie cell drives 23 inputs (21 gate inputs and two D pins). Its net is
   don't-touch, so no repair buffers it.
-- The response ports are constant in the base. Their buffers stand beside
-  the pins, so a fix rewires only a buffer's input and the port net stays a
-  stub of about 1 um, which the hand-off models need.
+- Bit 0 of each response port is constant. Its buffer stands beside the
+  pin, so a fix rewires only the buffer's input and the port net stays a
+  stub of about 1 um, which the hand-off models need. Bit 1 is driven by its
+  response flop through a port buffer.
 - Cell figures give the spare cells on a line of their own. The first full
   build (run 48) placed 60 clusters (15 of units, 45 on the cover), 780 cells with
   105.0 um2 of cell area, and no cell farther than 39.6 um from a cluster.
 
-Metal fix 1
------------
+Register responses
+------------------
 
-Metal fix 1 adds the bus errors of the Beira-VOQ interface specification,
-section Metal fix 1: SLVERR on a read or write of an unmapped word and ID
-version 0x0002. It is made on each revision's routed base.
+The register block answers an unmapped word with SLVERR (Beira-VOQ interface
+specification, section Responses).
 
-- The RTL and bench change is a patch to a copy of the sources. The frozen
-  RTL, bench and flow scripts stay as they are, so ``make`` still builds the
-  base.
-- The change is two word decodes (the read word and the write word), two
-  response flops on ``clk_axi`` with the register block's reset, zero while
-  their valid is low, and the ID word's terms in the next state of read data
-  bits 0 and 1. Synthesis of the patched copy gives about 25 cells in these
-  cones where the base has 14.
-- One script on the base's final database maps that logic onto the nearest
-  free spares, rewires them and the response buffers' inputs, and routes only
-  the touched nets while every other net is held as special wiring.
+- Two word decodes, one of the read word and one of the write word, each
+  against the eleven mapped words.
+- Two response flops on ``clk_axi`` with the register block's reset, one for
+  each channel. Each loads with its valid and is zero while its valid is
+  low, and drives bit 1 of its response port. Bit 0 of both ports is tied
+  low.
+- The response flops are ordinary sinks of the ``clk_axi`` tree and sit in
+  the scan chains.
 
 Test
 ----
