@@ -12,6 +12,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 set revb_rounds 3
+# Revision B's request and grant budgets are 89 ps tighter than revision A's, and its
+# first repair left req_ready within a few ps of zero by this extraction, so its setup
+# is repaired to a margin.
+set revb_setup_margin 20.0
 # Hold is repaired only below this slack, so that revision A's hold cells, which the
 # ECO stage left at its 10 ps margin, are not reworked for a picosecond of extraction.
 set revb_hold_floor 5.0
@@ -236,7 +240,7 @@ for {set round 1} {$round <= $revb_rounds} {incr round} {
   report_corner_slacks
   report_port_slacks
   puts "limits before repair round $round: $slew_misses slew, $cap_misses capacitance"
-  set setup_short [expr {[sta::worst_slack -max] < $eco_setup_margin}]
+  set setup_short [expr {[sta::worst_slack -max] < $revb_setup_margin}]
   set hold_short [expr {[sta::worst_slack -min] < $revb_hold_floor}]
   if {$slew_misses == 0 && $cap_misses == 0 && !$setup_short && !$hold_short} {
     break
@@ -250,7 +254,7 @@ for {set round 1} {$round <= $revb_rounds} {incr round} {
     set_case_analysis 0 [get_ports $scan_en_port]
   }
   if {$setup_short} {
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -setup -setup_margin $revb_setup_margin
   }
   if {$hold_short} {
     repair_timing -hold -hold_margin $eco_hold_margin
