@@ -353,6 +353,7 @@ $(FINAL_DIR)/insertion.ok: $(FINAL_DIR)/6_final.odb flow/insertion.tcl flow/comm
 	grep "^insertion" $(FINAL_DIR)/insertion.log | tee $@
 
 insertion: $(FINAL_DIR)/insertion.ok
+	@cat $<
 
 targets: $(FINAL_DIR)/6_final.odb flow/targets.tcl flow/check_common.tcl
 	env $(LAYOUT_VIEWS) DEF_FILE=$(FINAL_DIR)/6_final.def FROZEN_DIE="$(FROZEN_DIE)" \

@@ -37,6 +37,7 @@ $(REVB_DIR)/insertion.ok: $(REVB_FINAL_ODB) flow/insertion.tcl flow/common.tcl f
 
 .PHONY: insertion-revb
 insertion-revb: $(REVB_DIR)/insertion.ok
+	@cat $<
 
 # TARGETS OF REVISION B
 # The port budgets as the sign-off command read them in each mode, and the cells
