@@ -570,3 +570,69 @@ fill and decap cells. Each run's record is beside this file.
      - 0
      - 12,183
      - 68,470 and 780 spares
+   * - 54
+     - b9bac7d with the fix's RTL patch, insertion under OCV
+     - 48
+     - clock tree: the insertion check with the constraints' derates failed, 362.7 ps against 350 with the LVT tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 55
+     - working tree between 3929c0a and dce8ae9
+     - 48
+     - GDS and revision B: SLVT tree, 317.6 ps of insertion under OCV; set aside, since the credit window turned over in 3 edges
+     - +25.8 (flow)
+     - 0
+     - +8.3 (flow)
+     - 0
+     - 0
+     - \-
+     - 70,253 with 793 spares
+   * - 56
+     - 7695c7a (revision B again at 1264540)
+     - 48
+     - GDS and revision B, the layout of release 1.2: insertion 301.5 / 214.6 ps under OCV
+     - +41.5 (flow)
+     - 0
+     - +9.7 (flow)
+     - 0
+     - 0
+     - 12,141
+     - 68,737 and 806 spares
+   * - 57
+     - 7695c7a
+     - 48
+     - make signoff-a on run 56's build: SIGNOFF PASS, 29 passed, row recorded; our own checks 10 of 10
+     - +51.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 12,141
+     - 68,737 and 806 spares
+   * - 58
+     - 1264540
+     - 48
+     - revision B of run 56: the sign-off command's slack and electrical checks pass; our own checks (insertion, proof, scan chains and shift, four-state reset, port budgets and changed cells) pass
+     - +19.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 12,141
+     - 68,737 and 806 spares
+   * - 59
+     - d10fb26
+     - 48
+     - make views and views-timing of run 56's layouts, revision B against run 58: both pass, models within 4.4 ps of flat at SS and 0.5 ps at FF
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12,141
+     - 68,737 and 806 spares
