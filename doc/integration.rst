@@ -2,7 +2,8 @@ Beira-VOQ integration
 =====================
 
 Beira-VOQ is one hard block, ``beira_voq``, of 311.31 x 259.74 um on ASAP7,
-with twelve fakeram macros and 68,487 placed cells (release 1.1, run 42). It takes packets on
+with twelve fakeram macros and 69,543 placed cells, 806 of them spares
+(release 1.2, run 56). It takes packets on
 the west edge, sends cells on the east edge, trades credit with the fabric
 scheduler near its north-east corner, and has its clock, reset, test and
 AXI4-Lite pins in a 20 um window on the south edge. This note gives what a
@@ -10,17 +11,16 @@ top needs to place, power, clock, time and test the block. The ports and
 their behaviour are in the Beira-VOQ interface specification, and the
 internal design in the Beira-VOQ specification.
 
-This note is of release 1.1. There are two revisions, both signed off in
-release 1.1: revision A in run 42 (``make signoff-a`` from a clean clone)
-and revision B in run 45 (``make signoff-b``), and both again with the
-sign-off command's release bars in run 46 (``make release`` from a clean
-clone of 0375208, with the same final databases). Revision A is the block as ``make`` builds it. Revision B is an
-ECO on revision A's routed database that moves the 25 request and grant pins
-to the north edge and meets tighter budgets on the ingress and credit ports
-(specification, Revision B). Run 47 built the hand-off views of both
-layouts at 0375208 and timed them. Every figure below names the run that it comes
-from. Release 1.1 keeps release 1.0's outline, pins, macro places and
-clock structure, and places each port's first or last cell next to its pin.
+This note is of release 1.2. Run 56 built both revisions. Revision A is
+signed off (run 57, ``make signoff-a``); revision B has passed the sign-off
+command's slack and electrical checks and every check of our own (run 58),
+and its whole sign-off is still to run. Revision A is the block as ``make``
+builds it. Revision B is an ECO on revision A's routed database that moves
+the 25 request and grant pins to the north edge and meets tighter budgets
+on the ingress and credit ports (specification, Revision B). Run 59 built
+the hand-off views of both revisions and timed them, revision B's against
+the partial sign-off of run 58. Every figure below names the run that it
+comes from. Release 1.2 keeps release 1.1's outline, pins and macro places.
 
 Views
 -----
@@ -70,7 +70,7 @@ layer and the centre of its shape along the edge in um, from the south end of
 the west and east edges and from the west end of the north and south edges.
 It is written from the database, so it is the order of record.
 
-Revision A (run 47's views of run 42's layout; the same places as in release 1.0):
+Revision A (run 59's views of run 56's layout; the east, west and north pins stand where they stood in release 1.1):
 
 ====== ===== ===== ================================================== ===================
 Edge   Layer Pins  Order                                              Position (um)
@@ -96,19 +96,19 @@ taken from ``beira_voq.pins``. The pins that a top routes with care sit at:
 ================= ========= ========
 Pin               Direction x (um)
 ================= ========= ========
-``scan_en``       input     156.396
-``clk``           input     160.140
-``s_axi_aresetn`` input     162.060
-``rst_n``         input     162.924
-``scan_mode``     input     171.084
-``s_axi_aclk``    output    171.276
+``rst_n``         input     156.396
+``scan_mode``     input     158.988
+``scan_en``       input     159.276
+``s_axi_aresetn`` input     163.884
+``clk``           input     165.036
+``s_axi_aclk``    output    169.644
 ``scan_in[15:0]`` input     172.908 to 174.348
 ================= ========= ========
 
-Note that ``clk`` is 4.5 um east of the centre of the south edge, not at the
+Note that ``clk`` is 9.4 um east of the centre of the south edge, not at the
 window's west end as the specification's Pins section first planned. The
-same pins of run 18's layout stood elsewhere in the window, so a top must
-take the positions from the pin order file of the views that it uses.
+same pins stood elsewhere in the window in release 1.1's layout, so a top
+must take the positions from the pin order file of the views that it uses.
 
 Revision B keeps every pin of revision A except the 25 request and grant
 pins, which leave the east edge (585 pins remain, ending at
@@ -117,11 +117,11 @@ places them on M5 from west to east in this order: ``req_valid``,
 ``req_ready``, ``req_data[0]`` to ``req_data[15]``, ``gnt_valid``,
 ``gnt_voq[0]`` to ``gnt_voq[5]``. They are spread evenly from the halo of
 the descriptor macro to 2 um short of the east edge, each on the free track
-nearest its even place. In runs 30 and 47 that gave x 277.596 um for ``req_valid``,
-278.940 um for ``req_ready``, 280.236 to 300.060 um for ``req_data``,
-301.356 um for ``gnt_valid`` and 302.700 to 309.276 um for ``gnt_voq``, as
-the pin orders of runs 31 and 47 read. Every other pin of revision B's pin
-order equals revision A's.
+nearest its even place. In run 56 that gave x 277.596 um for
+``req_valid``, 278.940 um for ``req_ready``, 280.236 to 300.060 um for
+``req_data``, 301.356 um for ``gnt_valid`` and 302.700 to 309.276 um for
+``gnt_voq``, as revision B's final DEF reads, the same as in release 1.1.
+Every other pin of revision B equals revision A's.
 
 Power
 -----
@@ -136,11 +136,10 @@ to the M5 and M6 straps, the M1 rails and the macros' M4 stripes
 
 The static IR limit is 2% of the supply on each rail, counted at the
 devices, so the drop in the block's grid and the drop in the top's grid up to
-the block's pins add. Run 42's sign-off read 0.97% (6.79 mV) on VDD and
-0.91% (6.40 mV) on VSS in revision A, at the link macro, with ideal supplies
-at the 15 shapes of each rail and the macro powers of the specification's
-Memories section; revision B read the same, 0.97% and 0.91% (run 45), and
-so did release 1.0 (run 30). That leaves the top 1.03% of the
+the block's pins add. Run 57's sign-off read 0.97% (6.80 mV) on VDD and
+0.91% (6.40 mV) on VSS in revision A, with ideal supplies at the 15 shapes
+of each rail and the macro powers of the specification's Memories section,
+as release 1.1 did (runs 42 and 45). That leaves the top 1.03% of the
 supply on VDD and 1.09% on VSS at the block's pins. The macro powers are
 estimates, so the block's share is one as well.
 
@@ -157,29 +156,30 @@ during either reset. Both edges of ``s_axi_aclk`` follow rising edges of
 two clocks, so the top needs no exception between them.
 
 The top must balance its ``clk`` tree against the block's insertion delay.
-The figures of record are the insertion checks of runs 42 and 45 (``make
-insertion`` and ``make insertion-revb``), on the extracted tree at SS: the
-latest arrival at any register or macro clock pin, counted from the ``clk``
-pin. The models give their own clock tree path on ``clk``, and the flat
-timing of run 47 gives the arrival of ``s_axi_aclk`` at its pin, counted
-from the ``clk`` edge at the top port with the driver of the constraints.
-Release 1.0's figures stand beside them; the tree of 1.1 is built with the
-same settings on the new placement.
+The figures of record are the insertion checks of run 56 (``make
+insertion`` and ``make insertion-revb``), on the extracted tree at SS with
+the constraints' 5% late derate: the latest arrival at any register or
+macro clock pin, counted from the ``clk`` pin. The models give their own
+clock tree path on ``clk``, and the flat timing of run 59 gives the arrival
+of ``s_axi_aclk`` at its pin, counted from the ``clk`` edge at the top port
+with the driver of the constraints. Release 1.1's figures stand beside
+them; they were measured without the derate, and 1.2's tree is built of
+SLVT buffers where 1.1's was LVT.
 
 ========================================= ============= ============= ======= ============================
-Figure                                    SS            FF            Run     Release 1.0 (runs 30, 31)
+Figure                                    SS            FF            Run     Release 1.1 (runs 42, 47)
 ========================================= ============= ============= ======= ============================
-Insertion, ``clk``, A and B               332.1 ps      \-            42, 45  320.2 ps
-Insertion, ``clk_axi``, A and B           209.4 ps      \-            42, 45  204.9 ps
-Mean arrival at the ``clk`` registers     317.5 ps      \-            42, 45  304.9 ps
-Clock tree path of the models, A and B    314.0 ps      200.6 ps      47      301.6 ps, 195.6 ps
-``s_axi_aclk`` at its pin, A, early, late 198.5, 232.2  99.1, 114.8   47      195.7, 229.2; 97.9, 113.6
-``s_axi_aclk`` at its pin, B, early, late 198.5, 232.2  99.1, 114.8   47      as revision A
+Insertion, ``clk``, A and B, late derate  301.5 ps      \-            56      332.1 ps without the derate
+Insertion, ``clk_axi``, A and B           214.6 ps      \-            56      209.4 ps without the derate
+Mean arrival at the ``clk`` registers     283.9 ps      \-            56      317.5 ps without the derate
+Clock tree path of the models, A and B    273.3 ps      198.6 ps      59      314.0 ps, 200.6 ps
+``s_axi_aclk`` at its pin, A, early, late 208.0, 241.8  102.9, 118.8  59      198.5, 232.2; 99.1, 114.8
+``s_axi_aclk`` at its pin, B, early, late 208.0, 241.8  102.9, 118.8  59      as revision A
 ========================================= ============= ============= ======= ============================
 
 Revision B keeps revision A's clock-tree cells where they are
 (specification, Revision B), and its insertion check reads the same figures
-to 0.1 ps (runs 42 and 45).
+to 0.1 ps (run 56).
 
 In scan shift, ``scan_mode`` selects ``clk`` itself for ``clk_axi``, and
 ``s_axi_aclk`` follows ``clk`` at 10 ns.
@@ -205,11 +205,10 @@ registers, and the AXI ports from ``s_axi_aclk`` at its pin. In the SDC
 views each budget on ``clk`` names the register that stood nearest that mean
 at SS, and the same register serves both corners. Its clock arrives at
 these times after the ``clk`` edge at the top port (early and late, ps,
-run 47, the flat block in OpenSTA). Release 1.0 named another register,
-``u_store/u_bank1/u_fifo/g_entry[1].entry_data[301]``, at 271.2, 319.8 ps
-(SS) and 170.9, 200.4 ps (FF). The clock's mean arrival at the registers
-rose from 304.9 to 317.5 ps with 1.1's tree, and the budgets, which count
-from it, moved with it.
+run 59, the flat block in OpenSTA). Release 1.1 named
+``u_ingress/u_tail_table/g_entry[40].state_register[34]``, at 282.0, 335.4
+ps (SS) and 177.5, 209.8 ps (FF); the SLVT tree brings the clock earlier,
+and the budgets, which count from it, move with it.
 
 .. list-table::
    :header-rows: 1
@@ -220,22 +219,22 @@ from it, moved with it.
      - SS
      - FF
    * - A
-     - ``u_ingress/u_tail_table/g_entry[40].state_register[34]``
-     - 282.0, 335.4
-     - 177.5, 209.8
+     - ``u_store/u_bank1/u_fifo/g_entry[0].entry_data[256]``
+     - 241.4, 283.4
+     - 167.3, 194.9
    * - B
      - the same register
-     - 282.0, 335.4
-     - 177.5, 209.8
+     - 241.4, 283.4
+     - 167.3, 194.9
 
 A top times the block in one of two ways.
 
 - Flat, with the netlist, the SPEF of the corner and the functional SDC. On
-  revision A, run 47 read SS setup +70.8 ps and FF hold +8.1 ps in OpenSTA
-  (worst of the block), where the sign-off of run 42 read +87.4 ps and
-  +8.4 ps on its own extraction. On revision B it read +38.0 ps and +8.1 ps,
-  where the sign-off of run 45 read +39.8 ps and +8.4 ps. The constraints need propagated clocks,
-  which they set, and the port drivers, which they hold.
+  revision A, run 59 read SS setup +41.7 ps and FF hold +9.7 ps in OpenSTA
+  (worst of the block), where the sign-off of run 57 read +51.5 ps and
+  +9.3 ps on its own extraction. On revision B it read +26.1 ps and
+  +9.7 ps, where run 58 read +19.9 ps and +9.3 ps. The constraints need
+  propagated clocks, which they set, and the port drivers, which they hold.
 - With the timing models, as one cell. The budgets then move to the ``clk``
   pin: the late or early arrival above is added to each input budget and
   taken off each output budget, and ``s_axi_aclk`` becomes a clock of the top
@@ -251,13 +250,12 @@ corners of one OpenSTA session, the fast corner takes slow delays on part
 of the clock path and hides hold misses (run 23 read the AXI inputs' FF hold
 at -58.2 ps that way).
 
-Run 47 (``make views`` and ``make views-timing`` at 0375208 on the
-databases of runs 42 and 45) timed the models of each revision in this way
-and compared them port by port with the flat block and with the sign-off of
-the same layout (runs 42 and 45). Run 44 had read the same tables on the
-same layouts. Worst slack of each group in ps, functional mode; the tables
-are printed by ``scripts/port_table.py`` from the comparison lines of the
-timing logs.
+Run 59 (``make views`` and ``make views-timing`` on run 56's layouts) timed
+the models of each revision in this way and compared them port by port with
+the flat block and with the sign-off of the same layout (run 57 for
+revision A, run 58 for revision B). Worst slack of each group in
+ps, functional mode; the tables are printed by ``scripts/port_table.py`` from
+the comparison lines of the timing logs.
 
 Revision A:
 
@@ -273,84 +271,85 @@ Revision A:
      - FF hold, flat
      - FF hold, sign-off
    * - ``in_data``
-     - +179.7
-     - +179.2
-     - +159.6
-     - +14.9
-     - +14.7
-     - +11.8
+     - +196.0
+     - +195.6
+     - +200.5
+     - +12.4
+     - +12.4
+     - +10.1
    * - ``in_valid``
-     - +127.6
-     - +127.0
-     - +128.8
-     - +22.8
-     - +22.6
-     - +18.8
+     - +195.3
+     - +199.7
+     - +204.4
+     - +41.1
+     - +40.8
+     - +40.2
    * - ``in_voq``
-     - +215.0
-     - +214.5
-     - +226.9
-     - +17.4
-     - +17.1
-     - +10.7
+     - +212.1
+     - +211.7
+     - +209.9
+     - +28.3
+     - +28.2
+     - +20.7
    * - ``in_sop``, ``in_eop``, ``in_empty``
-     - +221.1
-     - +220.5
-     - +222.9
-     - +17.7
-     - +17.2
-     - +11.5
+     - +215.6
+     - +215.0
+     - +222.4
+     - +26.1
+     - +25.9
+     - +16.2
    * - ``in_ready``
-     - +173.9
-     - +174.1
-     - +175.5
-     - +120.6
-     - +120.3
-     - +121.9
+     - +161.0
+     - +161.4
+     - +169.4
+     - +112.3
+     - +112.1
+     - +111.4
    * - ``eg_*``
-     - +171.1
-     - +171.3
-     - +172.5
-     - +50.7
-     - +50.5
-     - +51.5
+     - +125.2
+     - +125.4
+     - +130.2
+     - +57.4
+     - +57.2
+     - +58.4
    * - ``req_ready``, ``gnt_*``
-     - +162.8
-     - +162.2
-     - +163.6
-     - +23.6
-     - +23.4
-     - +18.0
+     - +157.1
+     - +156.6
+     - +156.1
+     - +18.8
+     - +18.7
+     - +12.5
    * - ``req_valid``, ``req_data``
-     - +179.0
-     - +179.0
-     - +180.3
-     - +84.5
-     - +84.3
-     - +85.0
+     - +187.9
+     - +188.0
+     - +190.2
+     - +107.9
+     - +107.7
+     - +108.5
    * - ``s_axi_*`` inputs
-     - +541.2
-     - +563.4
-     - +572.3
-     - +14.2
-     - +24.5
-     - +23.7
+     - +483.5
+     - +506.2
+     - +557.3
+     - +13.1
+     - +23.5
+     - +23.0
    * - ``s_axi_*`` outputs
-     - +649.2
-     - +672.0
-     - +675.8
-     - +34.3
-     - +44.4
-     - +44.0
+     - +670.9
+     - +693.7
+     - +696.7
+     - +29.8
+     - +40.2
+     - +39.8
    * - ``scan_in``, ``scan_out``
-     - +122.0
-     - +121.5
-     - +128.5
-     - +14.9
-     - +14.6
-     - +13.2
+     - +119.9
+     - +119.9
+     - +126.5
+     - +30.5
+     - +30.3
+     - +26.8
 
-Revision B:
+Revision B, against the slack and electrical checks of run 58 (the only
+part of its sign-off that has run on release 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -364,113 +363,109 @@ Revision B:
      - FF hold, flat
      - FF hold, sign-off
    * - ``in_data``
-     - +90.7
-     - +90.2
-     - +70.6
-     - +14.9
-     - +14.7
-     - +11.8
+     - +107.0
+     - +106.6
+     - +111.5
+     - +12.4
+     - +12.4
+     - +10.1
    * - ``in_valid``
-     - +38.6
-     - +38.0
-     - +39.8
-     - +22.8
-     - +22.6
-     - +18.8
+     - +106.3
+     - +110.7
+     - +111.6
+     - +41.1
+     - +40.8
+     - +40.2
    * - ``in_voq``
-     - +126.0
-     - +125.5
-     - +137.9
-     - +17.4
-     - +17.1
-     - +10.7
+     - +123.1
+     - +122.7
+     - +120.9
+     - +28.3
+     - +28.2
+     - +20.7
    * - ``in_sop``, ``in_eop``, ``in_empty``
-     - +132.1
-     - +131.5
-     - +133.9
-     - +17.7
-     - +17.2
-     - +11.5
+     - +126.6
+     - +126.0
+     - +133.4
+     - +26.1
+     - +25.9
+     - +16.2
    * - ``in_ready``
-     - +173.9
-     - +174.1
-     - +175.5
-     - +120.6
-     - +120.3
-     - +121.9
+     - +161.0
+     - +161.4
+     - +169.4
+     - +112.3
+     - +112.1
+     - +111.4
    * - ``eg_*``
-     - +171.1
-     - +171.3
-     - +172.5
-     - +50.7
-     - +50.5
-     - +51.5
+     - +125.2
+     - +125.4
+     - +130.2
+     - +57.4
+     - +57.2
+     - +58.4
    * - ``req_ready``, ``gnt_*``
-     - +54.3
-     - +53.8
-     - +52.2
-     - +24.9
-     - +24.7
-     - +22.6
+     - +26.4
+     - +26.1
+     - +19.9
+     - +29.7
+     - +29.6
+     - +26.7
    * - ``req_valid``, ``req_data``
-     - +79.9
-     - +79.9
-     - +74.4
-     - +82.2
-     - +81.9
-     - +83.0
+     - +83.3
+     - +83.4
+     - +87.6
+     - +110.9
+     - +110.7
+     - +116.0
    * - ``s_axi_*`` inputs
-     - +541.2
-     - +563.4
-     - +572.3
-     - +14.2
-     - +24.5
-     - +23.7
+     - +483.5
+     - +506.2
+     - +557.3
+     - +13.1
+     - +23.5
+     - +23.0
    * - ``s_axi_*`` outputs
-     - +649.2
-     - +672.0
-     - +675.8
-     - +34.3
-     - +44.4
-     - +44.0
+     - +670.9
+     - +693.7
+     - +696.7
+     - +29.8
+     - +40.2
+     - +39.8
    * - ``scan_in``, ``scan_out``
-     - +122.0
-     - +121.5
-     - +128.5
-     - +14.9
-     - +14.6
-     - +13.2
+     - +119.9
+     - +119.9
+     - +126.5
+     - +30.5
+     - +30.3
+     - +26.8
 
-On every ``clk`` port the models stay within 1.7 ps of the flat block at SS
-and 0.8 ps at FF, in both revisions, and ``make views-timing`` passes on
-both (runs 44 and 47). Release 1.0's models read ``in_voq[1]``'s hold 6.3 ps above
-the flat block, because that pin's port net ran 86 um to its first inverter
-and the model kept only its capacitance. In 1.1 every port's first or last
-cell stands next to its pin (the longest port net is 1.8 um, run 41), so the
-wire lies inside the model's arcs; ``in_voq`` reads 53.6 ps of SS hold on
-the models against 52.8 ps flat and 42.9 ps at sign-off, and 17.4 ps at FF
-against 17.1 ps and 10.7 ps.
+On every ``clk`` port the models stay within 4.4 ps of the flat block at SS
+(``in_valid`` setup, where the models read less) and 0.5 ps at FF, in both
+revisions, and ``make views-timing`` passes on both (run 59). Every port's first
+or last cell stands next to its pin, so the port wire lies inside the
+model's arcs.
 
-The AXI ports read 22 to 26 ps (SS) and 10 to 11 ps (FF) less on the
-models, because the clock path that ``s_axi_aclk`` shares with ``clk_axi``
-earns no reconvergence credit once it is cut at the pin; that errs on the
-safe side. The models and the flat block differ from the sign-off by up to
-33.0 ps at a port at SS (``in_data`` setup, where the sign-off reads less)
-and 12.6 ps at FF, because the sign-off extracts with its own settings and
-picks its reference register per corner. The top's margins should cover
-that spread.
+The AXI ports read 22 to 31 ps (SS) and 10 to 14 ps (FF) less on the
+models (run 59), because the clock path that ``s_axi_aclk`` shares with
+``clk_axi`` earns no reconvergence credit once it is cut at the pin; that
+errs on the safe side. The models and the flat block differ from the
+sign-off by up to 20.7 ps at a port at SS (``req_ready`` hold) and 11.8 ps
+at FF (``scan_in`` setup), because the sign-off extracts with its own
+settings and picks its reference register per corner. The top's margins
+should cover that spread.
 
 Test
 ----
 
 Scan is full mux-D in 16 chains, from ``scan_in[k]`` to ``scan_out[k]``.
-Run 42 stitched 19,778 flops, 1,236 or 1,237 a chain, as release 1.0 did,
-in both revisions, with ``scan_en`` on the test enable of all 179 clock
-gates. The reset synchronizers and the clock divider are outside the chains.
-A lockup latch joins the ``clk`` and ``clk_axi`` parts where a chain crosses
-between them; run 42's chains need one (``scan_lockup_7``). Within each
-chain the flops follow the clock tree's leaves, so the order differs from
-release 1.0's.
+Run 56 stitched 19,903 flops, 1,243 or 1,244 a chain, in both revisions,
+with ``scan_en`` on the test enable of all 179 clock gates (run 57's chain
+check). The 124 spare flops are among them. The reset synchronizers and the
+clock divider are outside the chains. A lockup latch joins the ``clk`` and
+``clk_axi`` parts where a chain crosses between them; run 56's chains need
+one (``scan_lockup_7``). Within each chain the flops follow the clock tree's
+leaves, so the order differs from release 1.1's.
 
 ================ ===== ===================================================
 Pin              Width Function
@@ -487,44 +482,25 @@ on every port. Only the functional and shift modes are constrained. A
 capture mode for test patterns would need its own constraints. The chain
 order follows the layout, and the layout flow lists it.
 
-Spare cells and metal fixes
----------------------------
+Spare cells
+-----------
 
-Release 1.2 adds spare cells to the base layout so that a late logic change
-can be made in the metal layers alone, and carries one such change, metal
-fix 1, on both revisions. Both fixed revisions have signed off (runs 52 and
-53), but release 1.2's release run has not passed yet, so the views and
-figures above stay release 1.1's until it does.
+The layout holds spare cells so that a late logic change can be made in the
+metal layers alone (specification, Spare cells).
 
-- The base has 60 clusters of 13 spare cells (780 cells, 105.0 um2, run 48):
-  two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an XOR2 and a BUFx2
-  with their inputs on the cluster's tie-low cell, and two scan flops on the
+- Run 56 placed 62 clusters (806 cells, 108.5 um2). A cluster is two NAND2,
+  two NOR2, two inverters, an AOI22, an OAI22, an XOR2 and a BUFx2 with
+  their inputs on the cluster's tie-low cell, and two scan flops on the
   clock tree and in the chains with D tied low. No standard cell outside the
   bank channels is farther than 40 um from a cluster. Seven clusters with
   ``clk_axi`` flops stand among the AXI registers and at the response pins.
-  The spare flops make the chains 1,243 or 1,244 flops long (run 48).
 - The spares change nothing at the ports. A top sees them only as cells in
-  the views, and as 120 more flops in the chains.
-- Each bit of ``s_axi_bresp`` and ``s_axi_rresp`` is driven by a BUFx2
-  beside its pin, so a fix that drives a response keeps the port net a stub.
-- Metal fix 1 answers a read or write of an unmapped register word with
-  SLVERR and reads ID as 0x4256_0002 (interface specification, Metal fix 1).
-  It uses 64 spare gates of 12 clusters and two spare flops, and reroutes 124
-  nets. No cell is added, moved or resized, so only the metal and via masks
-  change; the sign-off's frozen check keeps the base layers, clock tree,
-  pins, pin order and outline of each revision's base DEF (runs 52 and 53).
-- With the fix, ``s_axi_bready`` feeds the write response flop. Against the
-  base's sign-off (revision B, run 49 against run 52, each port's worst
-  path in functional mode), its SS setup slack fell from +684.0 to
-  +470.4 ps, the least of the AXI inputs; ``s_axi_bvalid`` lost 12.9 ps,
-  ``s_axi_rready`` 8.9 ps and ``scan_in[7]`` 8.3 ps, and every other port
-  moved by less than 5 ps. At FF hold ``s_axi_rready`` fell from +42.6 to
-  +25.0 ps, and no other port moved by more than 1.1 ps. The fixed
-  revisions' models read within 1.0 ps of the flat block at
-  SS and 0.8 ps at FF on every ``clk`` port, and ``make views-timing``
-  passes on both (run 51's views of revision A, run 52's of revision B).
-- A fixed block has bit 1 of each response live. A top that tied the
-  responses off, or that checks them only for OKAY, must handle SLVERR.
+  the views, and as 124 more flops in the chains.
+- Bit 0 of ``s_axi_bresp`` and ``s_axi_rresp`` is tied low through a BUFx2
+  beside its pin, so a fix that drives it keeps the port net a stub. Bit 1
+  carries SLVERR for an unmapped register word (interface specification,
+  Responses), so a top that checks the responses only for OKAY must handle
+  SLVERR.
 
 Estimates
 ---------
@@ -534,13 +510,13 @@ SS and FF. Every figure that passes through a macro is therefore an
 estimate, with 10% of derate on the macros' own delays in place of real
 corners:
 
-- the models' minimum period (819.2 ps at SS and 493.4 ps at FF in both
-  revisions, run 47; release 1.0: 828.2 and 485.4 ps) and
-  every register-to-register slack inside the block,
+- the models' minimum period (847.5 ps at SS and 501.9 ps at FF in both
+  revisions, run 59; release 1.1: 819.2 and 493.4 ps) and every
+  register-to-register slack inside the block,
 - the block's share of the IR limit, which rests on the specification's
   macro powers,
-- the sign-off's power figure (109.4 mW in both revisions, runs 42 and 45;
-  release 1.0 read 109.4 mW too, run 30).
+- the sign-off's power figure (109.2 mW in revision A, run 57; release 1.1
+  read 109.4 mW, runs 42 and 45).
 
 The port figures do not pass through a macro, since every input meets a flop
 first and every output leaves a flop. Insertion delays, pin positions and

@@ -911,42 +911,49 @@ figures are estimates until the first routed run.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The specification's limits are 350 ps on ``clk`` and 420 ps on ``clk_axi``.
-The ``clk`` tree runs on M5 to M7 with wide spacing from a central trunk and
-uses LVT buffers. Leaf buffers drive about 30 flops, which keeps the
-clock-pin slew within the sign-off's limit.
+The specification's limits are 350 ps on ``clk`` and 420 ps on ``clk_axi``,
+at SS with the 5% OCV, so the check takes the latest arrival with the
+constraints' late derate of 1.05 on every cell and net of the tree. The
+``clk`` tree runs on M5 to M7 with wide spacing from a central trunk and
+uses SLVT buffers (BUFx24 at the root, BUFx16f and BUFx12 below it). With
+LVT buffers of the same sizes the tree read 362.7 ps under the derate at the
+clock-tree stage, over the limit. Leaf buffers drive about 30 flops, which
+keeps the clock-pin slew within the sign-off's limit.
+
+The latest ``clk`` sink of run 56 (revision A, extracted, SS, late derate)
+is a bank 1 read register behind the bank's read clock gate:
 
 .. list-table::
    :header-rows: 1
    :widths: 70 15 15
 
-   * - ``clk`` to a gated flop at the far corner, SS
+   * - ``clk`` to the latest flop, SS, 5% late derate (run 56)
      - ps
      - Total
-   * - Input buffer at the ``clk`` pin
-     - 30
-     - 30
-   * - Trunk from the south window into the middle band, about 130 um, two
-       buffers
-     - 80
-     - 110
-   * - East and west branches along the middle band, up to 155 um, two
-       buffers
-     - 80
-     - 190
-   * - Spurs north and south into the rows and columns, up to 110 um, two
-       buffers
-     - 70
-     - 260
-   * - Clock gate
-     - 45
-     - 305
-   * - Leaf buffer
-     - 30
-     - 335
-   * - Margin to 350 ps (estimate)
+   * - ``clk`` pin and its wire
+     - 8.4
+     - 8.4
+   * - Root buffer (BUFx24)
+     - 30.3
+     - 38.7
+   * - Trunk buffer (BUFx16f)
+     - 56.3
+     - 95.0
+   * - Branch buffer (BUFx16f)
+     - 54.1
+     - 149.1
+   * - Clock gate (ICGx8DC)
+     - 27.4
+     - 176.5
+   * - Three buffers of the gated tree (BUFx16f, BUFx12, BUFx12)
+     - 119.8
+     - 296.3
+   * - Leaf wire to the clock pin
+     - 5.2
+     - 301.5
+   * - Margin to 350 ps
      -
-     - **15**
+     - **48.5**
 
 .. list-table::
    :header-rows: 1
@@ -974,6 +981,8 @@ clock-pin slew within the sign-off's limit.
    * - Margin to 420 ps (estimate)
      -
      - **85**
+
+Run 56 read 214.6 ps on ``clk_axi`` under the same derate.
 
 Had the divider been an ordinary ``clk`` sink, ``clk_axi`` would reach
 335 + 100 + 35 + 100 = 570 ps, which is the case of R7.
@@ -1358,8 +1367,8 @@ Power grid
   kept sparse because M7 carries signals.
 - Static IR drop must stay within 2% per rail, with the macro powers given
   under Memories. Neither the grid pitch nor the drop has been checked yet.
-- The SLVT share is at most 25% of cells. Synthesis maps to RVT, clock
-  buffers are LVT, and repair may use SLVT within that share.
+- The SLVT share is at most 25% of cells. Synthesis maps to RVT, the clock
+  tree's buffers are SLVT, and repair may use SLVT within that share.
 
 Hand-off views
 --------------
@@ -1600,8 +1609,12 @@ decisions are part of this specification.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d25c435, with ``NUM_VOQ`` at 48. No RTL file
-has changed since that commit. The freeze fixes the outline:
+The RTL was frozen at commit d25c435, with ``NUM_VOQ`` at 48. Three changes
+have come since, each with its reason: reads of the queue tables past the
+last queue return zero (bf414ea), the register block answers unmapped words
+with SLVERR (dce8ae9, see Register responses), and a cell's credit window
+slot is freed as its last bank read is issued (e848616). None changed the
+outline. The freeze fixes it:
 
 =============== ==============================================
 Die             311.31 x 259.74 um, 80,860 um² (1.199 : 1)
