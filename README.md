@@ -159,9 +159,10 @@ Nothing is on signoff/pending. These stay open or listed:
   hold delay cells that it keeps from revision A; it now changes 26 cells
   against revision A (24 moved pin buffers and 2 Vt swaps; runs/, record of
   runs 54 to 59).
-- Revision A's worst setup slack is +51.5 ps (1.1: +87.4), on a path from
-  the dequeue's grant register to a head-table entry; the cause of the loss
-  was not traced.
+- Revision A's worst setup slack is +51.5 ps (1.1: +87.4), on a path of
+  12 stages from the dequeue's grant register to a head-table entry, whose
+  capture clock arrives 31 ps before its launch clock (the sign-off's path
+  report, run 57). The loss against 1.1 was not traced further.
 - Power is 109.24 mW, about what 1.0 and 1.1 read (109.4 mW); the macros
   take 66.7 mW of it at the powers that the limits give them, and the clock
   8.8 mW. A power recovery at global
