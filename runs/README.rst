@@ -636,3 +636,25 @@ fill and decap cells. Each run's record is beside this file.
      - \-
      - 12,141
      - 68,737 and 806 spares
+   * - 60
+     - 17dfcf0
+     - 48
+     - make signoff-b on run 56's build: revision B, SIGNOFF PASS, 29 passed, row recorded; our own checks 7 of 7
+     - +19.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 12,141
+     - 68,737 and 806 spares
+   * - 62
+     - 17dfcf0
+     - 48
+     - make views-timing-b against run 60: passes, models within 4.4 ps of flat at SS and 0.5 ps at FF
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12,141
+     - 68,737 and 806 spares
