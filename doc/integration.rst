@@ -11,15 +11,15 @@ top needs to place, power, clock, time and test the block. The ports and
 their behaviour are in the Beira-VOQ interface specification, and the
 internal design in the Beira-VOQ specification.
 
-This note is of release 1.2. Run 56 built both revisions. Revision A is
-signed off (run 57, ``make signoff-a``); revision B has passed the sign-off
-command's slack and electrical checks and every check of our own (run 58),
-and its whole sign-off is still to run. Revision A is the block as ``make``
-builds it. Revision B is an ECO on revision A's routed database that moves
+This note is of release 1.2. Run 56 built both revisions, and both are
+signed off with the sign-off command's record: revision A in run 57
+(``make signoff-a``) and revision B in run 60 (``make signoff-b``).
+Revision A is the block as ``make`` builds it. Revision B is an ECO on revision A's routed database that moves
 the 25 request and grant pins to the north edge and meets tighter budgets
 on the ingress and credit ports (specification, Revision B). Run 59 built
-the hand-off views of both revisions and timed them, revision B's against
-the partial sign-off of run 58. Every figure below names the run that it
+the hand-off views of both revisions and timed them, and run 62 timed
+revision B's again against its whole sign-off (run 60), with the same
+figures. Every figure below names the run that it
 comes from. Release 1.2 keeps release 1.1's outline, pins and macro places.
 
 Views
@@ -233,7 +233,7 @@ A top times the block in one of two ways.
   revision A, run 59 read SS setup +41.7 ps and FF hold +9.7 ps in OpenSTA
   (worst of the block), where the sign-off of run 57 read +51.5 ps and
   +9.3 ps on its own extraction. On revision B it read +26.1 ps and
-  +9.7 ps, where run 58 read +19.9 ps and +9.3 ps. The constraints need
+  +9.7 ps, where the sign-off of run 60 read +19.9 ps and +9.3 ps. The constraints need
   propagated clocks, which they set, and the port drivers, which they hold.
 - With the timing models, as one cell. The budgets then move to the ``clk``
   pin: the late or early arrival above is added to each input budget and
@@ -253,7 +253,7 @@ at -58.2 ps that way).
 Run 59 (``make views`` and ``make views-timing`` on run 56's layouts) timed
 the models of each revision in this way and compared them port by port with
 the flat block and with the sign-off of the same layout (run 57 for
-revision A, run 58 for revision B). Worst slack of each group in
+revision A; run 62 repeated revision B's against run 60). Worst slack of each group in
 ps, functional mode; the tables are printed by ``scripts/port_table.py`` from
 the comparison lines of the timing logs.
 
@@ -348,8 +348,8 @@ Revision A:
      - +30.3
      - +26.8
 
-Revision B, against the slack and electrical checks of run 58 (the only
-part of its sign-off that has run on release 1.2):
+Revision B, against the sign-off of run 60 (run 62; run 59 had read the
+same figures against the slack and electrical checks of run 58):
 
 .. list-table::
    :header-rows: 1

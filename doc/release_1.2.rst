@@ -11,10 +11,9 @@ database that moves the 25 request and grant pins to the east end of the
 north edge and meets tighter port budgets. The Beira-VOQ integration note
 says how a top places, powers, clocks, times and tests the block.
 
-Release 1.2 is not yet signed off as a release: revision A is signed off
-with the sign-off command's record, revision B has passed the command's
-slack and electrical checks and every check of our own, and the whole
-sign-off of revision B and ``make release`` of both are still to run.
+Release 1.2 is not yet signed off as a release: both revisions are signed
+off with the sign-off command's record, and ``make release`` (its release
+bars) is still to run.
 
 What changed
 ------------
@@ -48,23 +47,23 @@ Where the figures come from
 Run 56 built both revisions with ``make`` at the RTL and flow of 7695c7a
 on an empty build folder, and revision B again with the ECO setting of
 1264540 (runs/, record of runs 54 to 59). Run 57 is ``make signoff-a`` on
-that build, run 58 the sign-off command's slack and electrical checks and
-our own checks of revision B, and run 59 the views of both revisions.
+that build and run 60 ``make signoff-b`` (record of runs 60 to 62); run 59
+built and timed the views of both revisions, and run 62 timed revision B's
+again against run 60.
 
 =============================== ====================== ======================
 Verdict                         Revision A             Revision B
 =============================== ====================== ======================
-Sign-off with the record        SIGNOFF PASS,          slack 36 of 36 and
-                                29 passed (run 57)     electrical 13 of 13
-                                                       (run 58); the rest
-                                                       not run
-Our own checks                  10 of 10 passed        every one passed
-                                (run 57)               (run 58)
+Sign-off with the record        SIGNOFF PASS,          SIGNOFF PASS,
+                                29 passed (run 57)     29 passed (run 60)
+Our own checks                  10 of 10 passed        7 of 7 passed
+                                (run 57)               (run 60)
 Release bars                    not run                not run
 Setup, SS, functional mode      +51.5 ps               +19.9 ps
 Hold, FF                        +9.3 ps                +9.3 ps
 Insertion, clk, 5% OCV          301.5 ps               301.5 ps
-Static IR drop, VDD / VSS       0.97% / 0.91%          not run
+Static IR drop, VDD / VSS       0.97% / 0.91%          0.97% / 0.91%
+Power, TT, workload             109.24 mW              109.24 mW
 Changed cells against A         \-                     26 of 69,543 (0.04%):
                                                        24 moved pin buffers,
                                                        2 Vt swaps
@@ -86,13 +85,14 @@ Setup, SS, revision A / B           +51.5 / +19.9 ps    +87.4 / +39.8 ps
 Hold, FF                            +9.3 ps             +8.4 ps
 Insertion, ``clk`` / ``clk_axi``    301.5 / 214.6 ps    332.1 / 209.4 ps,
                                     under the OCV       without the derate
-Clock port skew, ``clk``, SS        14.8 ps             11.7 ps
+Clock port skew, ``clk``            14.8 ps at FF,      11.7 ps
+                                    11.7 at SS
 Egress at a 56-cycle round trip     99.90%              95.47% (1.1's RTL)
 Models against flat, worst port     4.4 ps              1.7 ps
 =================================== =================== ======================
 
-Revision A's figures are run 57's, revision B's run 58's, and the model
-figures run 59's. The cell counts leave out taps, fill and decap. The worst
+Revision A's figures are run 57's, revision B's run 60's, and the model
+figures runs 59 and 62's. The cell counts leave out taps, fill and decap. The worst
 setup path of revision A runs from the dequeue's grant register to a head
 table entry (+51.5 ps, where 1.1 had +87.4 ps), and revision B's is
 ``req_ready`` at the 20 ps margin of its ECO.
@@ -106,7 +106,8 @@ its own; ``make views-timing`` times them against the sign-off's port
 slacks once the sign-off has run. The files are release 1.0's (see its
 note, Views). Run 59 built and timed both revisions' views of run 56's
 layouts, revision A's against run 57 and revision B's against run 58's
-partial sign-off: ``make views-timing`` passes on both, and on every ``clk`` port the models read within 4.4 ps of the flat block at SS (``in_valid`` setup, where the models read less) and 0.5 ps at FF. The port tables are in the integration note,
+partial sign-off, and run 62 timed revision B's again against run 60's
+whole sign-off, with the same figures: ``make views-timing`` passes on both, and on every ``clk`` port the models read within 4.4 ps of the flat block at SS (``in_valid`` setup, where the models read less) and 0.5 ps at FF. The port tables are in the integration note,
 section Timing.
 
 Open items
@@ -114,8 +115,7 @@ Open items
 
 The README lists them. In short:
 
-- revision B's whole sign-off with the record, and ``make release`` of both
-  revisions;
+- ``make release`` of both revisions;
 - the weaknesses carried from release 1.1 (power, thin hold at scan links,
   the surviving mutant, four branches, typical-only macro views, no capture
   mode).

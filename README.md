@@ -16,10 +16,9 @@ The picture is drawn by `make final` from the routed DEF; the congestion
 map of its global route is doc/images/congestion.png. Both are of run 56,
 whose final DEF run 57 signed off (see runs/).
 
-**Status: release 1.2, revision A signed off with the record (run 57);
-revision B passed the sign-off command's slack and electrical checks and
-every check of our own (run 58), and its whole sign-off and the release
-bars (`make release`) are still to run.** Release 1.2 is one new layout of
+**Status: release 1.2, both revisions signed off with the record
+(revision A in run 57, revision B in run 60); the release bars
+(`make release`) are still to run.** Release 1.2 is one new layout of
 both revisions with release 1.1's outline, pins, macro places and flow,
 and four changes:
 
@@ -54,19 +53,20 @@ eco/ on revision A's routed database, with the request and grant pins on the
 north edge and tighter port budgets (specification, Revision B). Every
 figure is release 1.2's, from the runs that the source names; release 1.1's
 figure (runs 42 and 45) stands beside it in brackets where it changed.
-Run 56 built both revisions with the flow's make targets at the RTL and flow of 7695c7a
-(revision B again at 1264540), run 57 is `make signoff-a` on that build,
-run 58 the sign-off command's slack and electrical checks and our own
-checks on revision B, and run 59 `make views` and `make views-timing` of both revisions (revision B's timed against run 58).
+Run 56 built both revisions with the flow's make targets at the RTL and
+flow of 7695c7a (revision B again at 1264540); run 57 is `make signoff-a`
+on that build and run 60 `make signoff-b`; run 59 is `make views` and
+`make views-timing` of both revisions, and run 62 times revision B's views
+again against run 60.
 
 | Target | Limit | Revision A | Revision B | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, with the record (run 57); our own checks 10 of 10 | slack and electrical pass (run 58); the whole sign-off has not run on 1.2 | `make signoff-a`; `signoff run --only slack,electrical` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, with the record (run 57); our own checks 10 of 10 | SIGNOFF PASS, 29 passed, with the record (run 60); our own checks 7 of 7 | `make signoff-a`, `make signoff-b` |
 | Setup at SS, 5% OCV, 25 ps uncertainty | 889 ps, slack >= 0 | +51.5 ps func (1.1: +87.4), +4,719.0 ps shift (+4,655.9) | +19.9 ps func, at `req_ready` (1.1: +39.8 at `in_valid`), +4,719.0 ps shift (+4,655.9) | sign-off slack |
 | Hold at FF and SS, 10 ps uncertainty | slack >= 0 | +9.3 ps at FF, both modes (1.1: +8.4) | +9.3 ps at FF, both modes (1.1: +8.4) | sign-off slack |
 | Slew, capacitance, fanout | Liberty's | no pin over | no pin over | sign-off electrical |
 | Port budgets | interface specification, Port timing | met; least port slack `scan_out[7]` +126.5 ps and `eg_data[206]` +130.2 ps (SS setup; 1.1: `scan_in` +128.5, `in_valid` +128.8), `in_data[98]` +10.1 ps (FF hold; 1.1: `in_voq` +10.7) | met, 1,287 port delays within revision B's budgets; least port slack `req_ready` +19.9 ps (SS setup; 1.1: `in_valid` +39.8), `in_data[98]` +10.1 ps (FF hold; 1.1: `in_voq` +10.7) | sign-off slack; `make revb-targets` for revision B |
-| Clock port skew, `clk` | 44.5 ps | 14.8 ps at SS (1.1: 11.7) | not run on 1.2 | sign-off clocks |
+| Clock port skew, `clk` | 44.5 ps | 14.8 ps, the sign-off figure, at FF (11.7 at SS, 13.2 at TT; 1.1's figure: 11.7) | the same | sign-off clocks |
 | Ingress rate, sustained | >= 98% | 99.86% (1.1: 99.92%) | same RTL | sign-off bench, goals |
 | Egress rate, sustained | >= 98% | 99.88% with the workload's scheduler, which grants at the edge that takes a request (1.1: 99.68%); 99.90% with every grant 56 edges after its request, the longest round trip that the specification allows (1.1's RTL: 95.47%) | same RTL | sign-off bench, goals; bench `grants`, credit window cases |
 | Next request after a cell's last bank read | 2 edges (specification, Credit and dequeue) | 2 edges (1.1's RTL: 6) | same RTL | bench `grants`, credit window cases |
@@ -76,24 +76,24 @@ checks on revision B, and run 59 `make views` and `make views-timing` of both re
 | SLVT share of cells | <= 25% | 3.7% of 69,543 cells (1.1: 3.4% of 68,487) | 3.7% | `make targets`; revision B from `make revb-targets` |
 | Outline | about 1.2:1 at 46%; goal 80,850 to 80,870 um² | die 311.31 x 259.74 um (80,860 um²), 1.199:1, 46.0% at the floorplan | same outline | `make targets`, sign-off goals |
 | Changed standard cells against revision A | revision B: at most 4% | \- | 26 of 69,543 (0.04%): 24 pin buffers moved, 2 cells Vt-swapped, none added, resized or removed | `make revb-targets` |
-| Static IR drop per rail | <= 2% | 0.97% (6.80 mV), ideal supplies on the M9 pins | not run on 1.2 | sign-off ir |
+| Static IR drop per rail | <= 2% | 0.97% (6.80 mV) on VDD, 0.91% on VSS, ideal supplies on the M9 pins | the same | sign-off ir |
 | Placed standard cells | \- | 68,737 and 806 spare cells (1.1: 68,487, no spares); 53,368 from synthesis | 69,543 | sign-off size, `make targets` |
 | Cell area | \- | 12,141.1 um² (1.1: 12,070.4) | as revision A | sign-off record |
-| Power (estimate, TT, workload) | \- | 109.24 mW (1.1: 109.38); clock 8.79 mW, leakage 1.70 mW | not run on 1.2 | sign-off power |
-| Wire length | \- | 1.437 m (1.1: 1.497 m) | \- | sign-off record |
+| Power (estimate, TT, workload) | \- | 109.24 mW (1.1: 109.38); clock 8.79 mW, leakage 1.70 mW | 109.24 mW; clock 8.79 mW, leakage 1.70 mW | sign-off power |
+| Wire length | \- | 1.437 m (1.1: 1.497 m) | 1.438 m | sign-off record |
 | Coverage | 90% lines and branches | 100% of lines, 98.8% of branches (324 of 328) | same RTL | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | same RTL | sign-off mutants |
 | Equivalence of the final netlist with the RTL | proof | proved (exit 0); sign-off equiv and rtl pass | proved (exit 0) | `make equivalence-final`, `equivalence-revb` |
 | Scan chains | 16, balanced to one flop | 1,243 to 1,244 flops, all shift clean | the same 16 chains, all shift clean | `make scan-chains`, `scan-flush` |
 | No unknown control output after reset | four-state simulation | none, RTL and final netlist, both resets at their minimums | none, final netlist | `make reset-x` |
 | Tags 48 to 63 | dropped and counted, no unknown | 68 bad first beats, 129 dropped grants, no unknown output (final netlist) | same netlist logic (proved) | `make bad-tags-gate` |
-| Hand-off models against the flat block | `make views-timing`: models at most 5 ps above flat | passes; on every `clk` port the models read within 4.4 ps of the flat block at SS (`in_valid` setup, the models reading less) and 0.5 ps at FF (1.1: 1.7 and 0.8 ps) | passes, the same | `make views-timing`, run 59 |
+| Hand-off models against the flat block | `make views-timing`: models at most 5 ps above flat | passes; on every `clk` port the models read within 4.4 ps of the flat block at SS (`in_valid` setup, the models reading less) and 0.5 ps at FF (1.1: 1.7 and 0.8 ps) | passes, the same (runs 59 and 62) | `make views-timing`, run 59 |
 | Release bars | `signoff run --release` | not run on 1.2 (1.1: SIGNOFF PASS, 30 passed, run 46) | not run on 1.2 | `make release` |
 
 The bench figures are the sign-off bench check's, from a random start; the
 RTL is the same in both revisions. runs/ has the table of every run that
-decided something. runs/signoff.csv holds revision A's figures of run 57;
-its revision B row is still that of release 1.2's earlier base (run 49).
+decided something. runs/signoff.csv holds revision A's figures of run 57
+and revision B's of run 60.
 The fakeram timing views are typical-only, so every figure that involves a
 macro is an estimate. The block is flat, so the sign-off command's timing
 is already flat timing of the whole block.
@@ -123,7 +123,7 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `make cts`, `route`, `eco`, `final`, `gds` | Clock tree, routing, the ECO stage on the routed design, the final database with its DEF, IR estimate and pictures, and the GDS |
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make signoff` | Both revisions in turn. Revision A (`make signoff-a`): every stage to GDS, the whole sign-off command in both modes (it records runs/signoff.csv), and beside it our own checks (floorplan and scan, insertion, outline and SLVT share, scan chains and shift, four-state reset, bad tags in four states, the proof of the final netlist, the proof of the commit tracker's room). Revision B (`make signoff-b`): built from revision A's final database, the sign-off command on its own configuration, its insertion, the proof of its netlist, its scan chains and shift, the four-state reset, and its own port budgets and changed cells |
-| `make release` | `make signoff` with the sign-off command's release bars: its faults that need a layout are planted too, an open item fails, and the figures must agree with runs/signoff.csv, so it follows a `make signoff` whose record has been committed. Run 46 ran it for release 1.1; it has not run on release 1.2 |
+| `make release` | `make signoff` with the sign-off command's release bars: its faults that need a layout are planted too, an open item fails, and the figures must agree with runs/signoff.csv, so it follows a `make signoff` whose record has been committed. `make signoff-a SIGNOFF_FLAGS=--release` (or `-b`) runs one revision. Run 46 ran it for release 1.1; it has not run on release 1.2 |
 | `make revb` | Revision B, the ECO script in eco/ on revision A's final database, into build/revb |
 | `make views` | The hand-off views of each revision in build/views/a and build/views/b: database, DEF, GDS, netlist, abstract LEF, pin order, an SDC for each mode, and a timing model and SPEF for SS and FF, each corner in a session of its own (specification, Hand-off views); `make views-timing` times them against the sign-off's port slacks after `make signoff` |
 | `make scan-flush`, `reset-x`, `bad-tags-gate`, `insertion`, `insertion-revb`, `targets`, `revb-targets` | Our own checks one at a time (tb/gate/README.rst) |
@@ -148,11 +148,9 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 
 Nothing is on signoff/pending. These stay open or listed:
 
-- Revision B's whole sign-off with the record, and `make release` on both
-  revisions, have not run on release 1.2. Revision B has passed the
-  sign-off command's slack and electrical checks and every check of our
-  own (run 58), and runs/signoff.csv holds release 1.2's row for revision A
-  only; its revision B row is still release 1.2's earlier base's (run 49).
+- `make release` (the sign-off command's release bars) has not run on
+  release 1.2. Both revisions are signed off with the record (runs 57 and
+  60), and runs/signoff.csv holds both rows of release 1.2.
 - Revision B's least slack is +19.9 ps at `req_ready` (1.1: +39.8 at
   `in_valid`). Its ECO repairs setup to a 20 ps margin, since its first
   round left `req_ready` at +9.0 ps by the flow's extraction behind two
