@@ -158,9 +158,15 @@ Nothing is on signoff/pending. These stay open or listed:
   against revision A (24 moved pin buffers and 2 Vt swaps; runs/, record of
   runs 54 to 59).
 - Revision A's worst setup slack is +51.5 ps (1.1: +87.4), on a path of
-  12 stages from the dequeue's grant register to a head-table entry, whose
-  capture clock arrives 31 ps before its launch clock (the sign-off's path
-  report, run 57). The loss against 1.1 was not traced further.
+  12 stages from the dequeue's grant register (`gnt_voq_q[1]`) to a
+  head-table entry's `requested_count`: the granted queue's decode, then a
+  carry chain of four full adders, 762.8 ps of data. In the sign-off's
+  path report (run 57) the launch clock comes through seven SLVT tree
+  buffers at 290.6 ps (late), and the capture clock through five, the
+  entry's clock gate and a leaf buffer at 244.1 ps (early), so it arrives
+  31.4 ps before the launch once the 15.1 ps of common-path pessimism is
+  given back. How much of the loss against 1.1 comes from the clock tree
+  was not traced.
 - Power is 109.24 mW, about what 1.0 and 1.1 read (109.4 mW); the macros
   take 66.7 mW of it at the powers that the limits give them, and the clock
   8.8 mW. A power recovery at global
