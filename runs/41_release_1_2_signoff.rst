@@ -62,10 +62,25 @@ revision B), so the layout is rebuilt from the committed files to the
 same result in 13 minutes at 8 threads.
 
 Then ``make signoff-a SIGNOFF_FLAGS=--release`` in that clone from 08:04
-UTC: every stage up to date, the sign-off command on
+to 11:09 UTC: every stage up to date, the sign-off command on
 ``signoff/beira_voq.toml`` with the release bars (its faults that need a
 layout planted too, and the figures compared with run 57's row of
-runs/signoff.csv), and our own checks beside it.
+runs/signoff.csv), and our own checks beside it:
+
+.. code-block:: text
+
+   PASS  routing      5 of 5 items passed, 10257 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 785 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS beira_voq: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   sign-off of signoff/beira_voq.toml: 10 passed, 0 listed misses, 0 failed
+
+Every recorded figure equalled run 57's row (setup +51.5 ps, hold +9.3 ps,
+109.24 mW). The lock check is not applicable in that clone, since no locked
+limits lie beside it; in the working clone (run 57) it passed. Revision B's
+release run (``make signoff-b SIGNOFF_FLAGS=--release``) was not started:
+it takes about 2.6 hours and did not fit in the session.
 
 Run 62: revision B's views against its whole sign-off
 -----------------------------------------------------

@@ -647,6 +647,17 @@ fill and decap cells. Each run's record is beside this file.
      - 0
      - 12,141
      - 68,737 and 806 spares
+   * - 61
+     - 17dfcf0
+     - 48
+     - clean clone: both final DEFs rebuilt to run 56's checksums; make signoff-a with the release bars: SIGNOFF PASS, 29 passed, faults 7 of 7, record 20 of 20; our own checks 10 of 10
+     - +51.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 12,141
+     - 68,737 and 806 spares
    * - 62
      - 17dfcf0
      - 48
