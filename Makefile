@@ -292,6 +292,21 @@ views: $(addprefix views-,$(VIEW_REVISIONS))
 
 views-timing: $(addprefix views-timing-,$(VIEW_REVISIONS))
 
+# MACRO CLOCK LEADS
+# The macro clock leads that a revision's routed database reaches, read from its
+# hand-off view at each corner (netlist, SPEF and functional constraints), one
+# corner to a session. They are figures for the documents, not a check.
+MACRO_LEADS := $(addprefix macro-leads-,$(VIEW_REVISIONS))
+macro_lead_timer = env VIEW_DIR=$(VIEWS_DIR)/$(1) VIEW_CORNER=$(2) \
+  $(if $(filter ff,$(2)),LIB_FILES="$(FAST_LIB_FILES)") $(OPEN_TIMER) -no_splash -exit scripts/macro_leads.tcl \
+  > $(VIEWS_DIR)/$(1)/run/leads_$(2).log 2>&1 || { tail -5 $(VIEWS_DIR)/$(1)/run/leads_$(2).log; exit 1; }
+
+.PHONY: $(MACRO_LEADS)
+$(MACRO_LEADS): macro-leads-%: views-% scripts/macro_leads.tcl
+	$(call macro_lead_timer,$*,ss)
+	$(call macro_lead_timer,$*,ff)
+	@grep -h -E "^(corner|ss|ff) " $(VIEWS_DIR)/$*/run/leads_ss.log $(VIEWS_DIR)/$*/run/leads_ff.log
+
 # FLOORPLAN AND SCAN CHECK
 # The script judges the floorplan and placed DEFs, and the flow's settings, against
 # the floorplan and scan targets. It runs in the open timer's own session.
