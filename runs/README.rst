@@ -669,3 +669,14 @@ fill and decap cells. Each run's record is beside this file.
      - \-
      - 12,141
      - 68,737 and 806 spares
+   * - 64
+     - 5fbd24f
+     - 48
+     - make macro-leads-a and macro-leads-b on run 56's views: macro clock leads 69.7 to 92.6 ps at SS on ten macros, 150.7 and 151.6 ps on two; 44.3 to 62.5 ps and 106.0 and 103.1 ps at FF
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
