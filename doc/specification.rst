@@ -754,11 +754,12 @@ leaves about 220 ps (estimate). If the layout eats that margin, the first
 shift stages move into I2, because the rotate amount is the offset that
 leaves I2's forwarding select.
 
-The residue read into the merge starts at the residue macro's clock, which
-arrives about 110 ps (at SS) ahead of the flops that launch into the macro
-(see Hold at the macros), and ends at the I3 residue register. That register
-also closes the running-residue loop
-through the forwarding select, which is shorter than the macro path.
+The residue read into the merge starts at the residue macro's clock and ends
+at the I3 residue register. The clock of the residue's high half arrives
+72.7 ps (at SS) ahead of the flops that capture its reads, and that of the low
+half 154.0 ps ahead (see Hold at the macros), so the table takes the high
+half. The I3 residue register also closes the running-residue loop through
+the forwarding select, which is shorter than the macro path.
 
 .. list-table::
    :header-rows: 1
@@ -767,30 +768,30 @@ through the forwarding select, which is shorter than the macro path.
    * - Residue read into the merge, SS
      - ps
      - Total
-   * - Macro clock ahead of the flop clock
-     - -110
-     - -110
+   * - Macro clock ahead of the capturing flops' clock, high half
+     - -73
+     - -73
    * - Clock to ``rd_out``, 218 ps with the 10% derate
      - 240
-     - 130
+     - 167
    * - Repeater and about 60 um to the merge
      - 45
-     - 175
+     - 212
    * - Forwarding select (macro, next residue from I3, deferred slot)
      - 45
-     - 220
+     - 257
    * - Merge select below the offset
      - 45
-     - 265
+     - 302
    * - 5% late derate on the last three rows
      - 7
-     - 272
+     - 309
    * - Setup 40, uncertainty 25, clock OCV 8
      - 73
-     - 345
+     - 382
    * - Slack at 889 ps (estimate)
      -
-     - **544**
+     - **507**
 
 Bank read path
 ~~~~~~~~~~~~~~
@@ -810,14 +811,16 @@ the floorplan deal with, and the shallow clock tree (see Clock insertion).
    * - Dequeue address register to the macro pins: clock to Q 115, about
        150 um with repeaters 70, arbiter mux 45, fan-out to the two macros 35,
        about 80 um up the channel 40, derated. Required: macro setup 55,
-       uncertainty 25, OCV 8, macro clock 110 ps early
+       uncertainty 25, OCV 8, macro clock 93 ps early (the largest lead of
+       the bank macros)
      - 320
-     - 371
-   * - Macro to read register: macro clock -110, clock to ``rd_out`` 240,
-       channel wire 10 and zero-load gate 45, derated. Required: setup 40,
-       uncertainty 25, OCV 8
-     - 188
-     - 628
+     - 388
+   * - Macro to read register: macro clock -76 (the least that a bank macro
+       is ahead of the flops that capture its reads), clock to ``rd_out``
+       240, channel wire 10 and zero-load gate 45, derated. Required: setup
+       40, uncertainty 25, OCV 8
+     - 222
+     - 594
    * - Read register to egress register: clock to Q 115, bank 0 to bank 1
        slice (85 um) 40, row OR 45, M6 run to the east column (up to 165 um)
        75, OR of the rows 45, mask and zero gate 45, local wire 30, derated.
@@ -995,12 +998,42 @@ The macro views ask 50 ps of hold on every one of the 2,772 macro inputs
 synthesis, and each macro clock pin then gets its own chain of repeaters
 (BUFx16f) from a net of the ungated ``clk`` tree: one beside the net's
 driver, one about every 100 um and the last beside the pin. For each pin the
-flow picks the net whose chain brings the clock 110 ps (at SS) ahead of the
-mean latency of the flops that launch into that macro (R11). It times the
-best few nets by a first guess and makes the choice twice, the second time
-with every other chain in place. We meet the hold with this lead rather than
-with thousands of delay cells. The lead shrinks at FF with the clock delay,
-by the ratio of about 0.47.
+flow aims at a lead of 110 ps (at SS) over the mean latency of the flops that
+launch into that macro (R11), and picks the net whose chain brings the clock
+nearest to it. It times the best few nets by a first guess and makes the
+choice twice, the second time with every other chain in place. The lead that
+each macro gets is the nearest that the nets it tries give, so it differs
+from macro to macro. We meet the hold with this lead rather than with
+thousands of delay cells.
+
+The signed-off layout of release 1.2 reaches these leads (run 64, on run 56's
+routed database, read from the hand-off views with the flow's extraction;
+both revisions alike). The read gain is how far the macro's clock is ahead of the mean
+latency of the flops that capture its reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Macros, ps
+     - Lead at SS
+     - Lead at FF
+     - Read gain at SS
+   * - Eight bank macros, descriptor macro, residue's high half
+     - 69.7 to 92.6
+     - 44.3 to 62.5
+     - 72.7 to 93.7
+   * - Residue's low half
+     - 150.7
+     - 106.0
+     - 154.0
+   * - Link macro
+     - 151.6
+     - 103.1
+     - 164.1
+
+The least lead, at SS and at FF, is the residue's high half's. At FF the
+leads are 0.61 to 0.70 of those at SS. The hold table takes the least lead.
 
 .. list-table::
    :header-rows: 1
@@ -1018,26 +1051,30 @@ by the ratio of about 0.47.
    * - Clock OCV on the two divergent branches
      - 6
      - **71** required
-   * - Lead, 110 ps at SS times 0.47
-     - 52
-     - 52
+   * - Lead at FF, the least reached (residue's high half)
+     - 44
+     - 44
    * - Clock to Q at FF, 43 ps less 5%
      - 41
-     - 93
+     - 85
    * - Shortest gate and wire to the pin, 15 ps less 5%
      - 14
-     - **107** arrival
+     - **99** arrival
    * - Margin (estimate)
      -
-     - **36**
+     - **28**
 
 Without the lead each input would arrive at about 55 ps and be 16 ps short.
 That is one or two HB1xp67 (16 ps at FF) on each input, 2,800 to 5,500 delay
 cells, each costing about 34 ps of setup at SS on the write path. With the
 lead, HB delay cells go only where a launching flop is faster or closer than
-assumed. The lead costs 110 ps on the paths into the macros, which the first
-row of the bank read path already includes, and gives 110 ps to the read
-paths. These figures rest on the typical-only macro views and are estimates.
+assumed. The lead costs the paths into each macro its own figure, up to
+93 ps on the bank macros, which the first row of the bank read path takes,
+and 151 and 152 ps on the residue's low half and the link macro. The read
+gain gives the paths out of each macro its figure, at least 76 ps on the bank
+macros, which the second row of the bank read path takes, and 73 and 154 ps
+on the residue's halves. These figures rest on the typical-only macro views
+and are estimates.
 
 Repair margins
 ~~~~~~~~~~~~~~

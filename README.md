@@ -130,6 +130,7 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `make scan-flush`, `reset-x`, `bad-tags-gate`, `insertion`, `insertion-revb`, `targets`, `revb-targets` | Our own checks one at a time (tb/gate/README.rst) |
 | `make prove-commit-room` | The k-induction proof that the commit tracker never fills (outside CI, tb/README.rst) |
 | `make spread` | Flow against sign-off slack at every endpoint, after a sign-off run (specification, Repair margins) |
+| `make macro-leads-a`, `make macro-leads-b` | How far each macro's clock runs ahead of the flops that launch into it and of those that capture from it, at SS and FF, read from the revision's hand-off views (runs/, record of run 64) |
 | `make breakdown`, `make estimate-spread` | The final database's cells by the stage that added them and their role, with hold chains by endpoint class; every endpoint's slack on placement and global-route estimates against the flow's extraction (runs/, record of run 34) |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt by make.
@@ -196,11 +197,11 @@ Nothing is on signoff/pending. These stay open or listed:
   The sign-off's LVS traces metal and vias to the cells' pins only, since
   the kit has no LVS deck, and its DRC ran on a drawn sample of 167 of the
   die's 832 windows.
-- The specification's budgets at the macros rest on a 110 ps macro clock
-  lead, which the flow aims at but does not reach: at run 56's tree stage
-  the leads were 65 to 96 ps on ten macros and 156 ps on the residue's low
-  half and the link macro. The budgets are estimates, and the sign-off's
-  setup and hold at the macros pass.
+- The macro clock leads that the layout reaches fall short of the flow's
+  110 ps aim on ten macros and pass it on two. The figures, and the budgets
+  at the macros worked at them, are in the specification, Hold at the
+  macros. Those budgets are estimates; the sign-off's setup and hold at the
+  macros pass.
 - Only the functional and scan-shift modes are constrained; a capture mode
   for test patterns would need its own constraints.
 - The duplicates tool lists the port lists that the RTL modules and the
