@@ -95,7 +95,7 @@ set clock_ndr         full
 set clock_max_skew    40.0
 set macro_clock_pin   clk
 # The fakeram views ask 50 ps of hold at every corner, and a lead set at the slow
-# corner shrinks to about half at the fast one.
+# corner shrinks at the fast one (specification, Hold at the macros).
 set macro_clock_lead  110.0
 set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_step  100.0    ;# between repeaters of a macro's clock chain
