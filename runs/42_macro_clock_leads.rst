@@ -1,5 +1,5 @@
-Run 64: macro clock leads of the routed database
-================================================
+Runs 64 and 65: macro clock leads of the routed database
+=========================================================
 
 The clock-tree stage aims each macro's clock at 110 ps (at SS) ahead of the
 mean clock latency of the flops that launch into the macro, and prints the
@@ -67,3 +67,16 @@ What it decided:
 - The specification's hold table at the macros, the residue read and the bank
   read path are worked at these figures (specification, Hold at the macros;
   One-cycle loops; Bank read path).
+
+Run 65: the layout rebuilt after the lead's comment
+---------------------------------------------------
+
+Run 64's figures show that a lead shrinks at FF to 0.61 to 0.70 of its SS
+figure, where the comment on the lead in flow/settings.tcl said about half.
+The comment now points to the specification (c234a60). flow/settings.tcl is
+an input of every layout stage from the floorplan on, so the layout was
+rebuilt: ``make final revb LAYOUT_CPUS=8-14`` in a clean clone of c234a60
+with an empty HOME and no build folder, from 12:01 to 12:16 UTC, beside run
+63. Every stage ran, and both final DEFs are byte for byte run 56's (sha256
+0be45a15a05e5710… for revision A and bdc13f7130e16780… for revision B), so
+run 57's and run 60's sign-off stands for c234a60.

@@ -680,3 +680,14 @@ fill and decap cells. Each run's record is beside this file.
      - \-
      - \-
      - \-
+   * - 65
+     - c234a60
+     - 48
+     - clean clone: make final revb after a comment change in flow/settings.tcl; both final DEFs byte for byte run 56's
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
