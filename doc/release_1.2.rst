@@ -11,10 +11,10 @@ database that moves the 25 request and grant pins to the east end of the
 north edge and meets tighter port budgets. The Beira-VOQ integration note
 says how a top places, powers, clocks, times and tests the block.
 
-Release 1.2 is not yet signed off as a release: both revisions are signed
-off with the sign-off command's record, revision A has also passed the
-command's release bars in a clean clone (run 61), and revision B's release
-run is still to come.
+Both revisions are signed off with the sign-off command's record and pass
+its release bars in a clean clone: revision A in run 61 at 17dfcf0 and
+revision B in run 63 at 9ddc023, two commits that differ in documents
+only.
 
 What changed
 ------------
@@ -48,8 +48,8 @@ Where the figures come from
 Run 56 built both revisions with ``make`` at the RTL and flow of 7695c7a
 on an empty build folder, and revision B again with the ECO setting of
 1264540 (runs/, record of runs 54 to 59). Run 57 is ``make signoff-a`` on
-that build and run 60 ``make signoff-b``, and run 61 revision A's release
-run in a clean clone (record of runs 60 to 62); run 59
+that build and run 60 ``make signoff-b``; runs 61 and 63 are the release
+runs of revisions A and B in one clean clone (record of runs 60 to 63); run 59
 built and timed the views of both revisions, and run 62 timed revision B's
 again against run 60.
 
@@ -60,9 +60,9 @@ Sign-off with the record        SIGNOFF PASS,          SIGNOFF PASS,
                                 29 passed (run 57)     29 passed (run 60)
 Our own checks                  10 of 10 passed        7 of 7 passed
                                 (run 57)               (run 60)
-Release bars                    SIGNOFF PASS, faults   not run
-                                7 of 7, record 20 of
-                                20 (run 61)
+Release bars                    SIGNOFF PASS, faults   SIGNOFF PASS, faults
+                                7 of 7, record 20 of   1 of 1, record 20 of
+                                20 (run 61)            20 (run 63)
 Setup, SS, functional mode      +51.5 ps               +19.9 ps
 Hold, FF                        +9.3 ps                +9.3 ps
 Insertion, clk, 5% OCV          301.5 ps               301.5 ps
@@ -119,7 +119,8 @@ Open items
 
 The README lists them. In short:
 
-- revision B's release run;
+- the macro clock leads, which fall short of the flow's 110 ps aim on ten
+  macros (specification, Hold at the macros);
 - the weaknesses carried from release 1.1 (power, thin hold at scan links,
   the surviving mutant, four branches, typical-only macro views, no capture
   mode).

@@ -1,10 +1,11 @@
-Runs 60 to 62: release 1.2, revision B signed off
+Runs 60 to 63: release 1.2, revision B signed off
 =================================================
 
 Run 56 laid out both revisions of release 1.2 and run 57 signed off
 revision A with the record (record of runs 54 to 59). These runs sign off
-revision B with the record, rebuild both layouts in a clean clone for the
-release run, and time revision B's views against its whole sign-off.
+revision B with the record, rebuild both layouts in a clean clone, run the
+release bars on both revisions there, and time revision B's views against
+its whole sign-off.
 
 Run 60: make signoff-b
 ----------------------
@@ -79,8 +80,7 @@ runs/signoff.csv), and our own checks beside it:
 Every recorded figure equalled run 57's row (setup +51.5 ps, hold +9.3 ps,
 109.24 mW). The lock check is not applicable in that clone, since no locked
 limits lie beside it; in the working clone (run 57) it passed. Revision B's
-release run (``make signoff-b SIGNOFF_FLAGS=--release``) was not started:
-it takes about 2.6 hours and did not fit in the session.
+release run did not fit in that session; it is run 63.
 
 Run 62: revision B's views against its whole sign-off
 -----------------------------------------------------
@@ -93,3 +93,33 @@ within 4.4 ps of the flat block at SS (``in_valid`` setup, the models
 reading less) and 0.5 ps at FF; at ``req_ready`` the flat block reads
 +26.1 ps in the view session's own extraction, against +19.9 ps in the
 sign-off's.
+
+Run 63: the release bars on revision B, in the same clone
+---------------------------------------------------------
+
+In run 61's clone, brought to 9ddc023 by a pull (documents only since
+17dfcf0), with an empty HOME: ``make signoff-b SIGNOFF_FLAGS=--release``
+from 11:44 to 14:24 UTC. ``make revb`` found every stage up to date, since
+no input's content had changed. The sign-off command ran on
+``signoff/beira_voq_revb.toml`` with the release bars (its fault that needs
+a layout planted too, and the figures compared with run 60's row of
+runs/signoff.csv), and our own checks of revision B beside it:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 722 s
+   PASS  routing      5 of 5 items passed, 9479 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 56 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS beira_voq_revb: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   revb targets: 8 passed, 0 failed
+   sign-off of signoff/beira_voq_revb.toml: 7 passed, 0 listed misses, 0 failed
+
+Every recorded figure equalled run 60's row (setup +19.9 ps, hold +9.3 ps,
+109.24 mW, 86,516 timed endpoints). As in run 61, the lock check is not
+applicable in the clone, which has no locked limits beside it. The faults
+check notes that its copies of the project lack 69 built files of over 1 MB,
+since the project is over 3 GB; its one fault for revision B passed. With
+runs 61 and 63 both revisions of release 1.2 pass the release bars in a
+clean clone.

@@ -54,7 +54,7 @@ The columns are narrowed here; the figures are the log's
 output is the same to the tenth of a picosecond but for the descriptor
 macro's clock arrival at SS, 208.3 ps, which leaves its lead at 85.6 ps; its
 worst setup in these sessions is 26.1 ps at SS and 215.7 ps at FF (the
-sign-off's figures are in the record of runs 60 to 62).
+sign-off's figures are in the record of runs 60 to 63).
 
 What it decided:
 

@@ -669,6 +669,17 @@ fill and decap cells. Each run's record is beside this file.
      - \-
      - 12,141
      - 68,737 and 806 spares
+   * - 63
+     - 9ddc023
+     - 48
+     - run 61's clone: make signoff-b with the release bars: SIGNOFF PASS, 30 passed, faults 1 of 1, record 20 of 20, frozen 6 of 6; our own checks 7 of 7
+     - +19.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 12,141
+     - 68,737 and 806 spares
    * - 64
      - 5fbd24f
      - 48

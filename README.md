@@ -17,9 +17,9 @@ map of its global route is doc/images/congestion.png. Both are of run 56,
 whose final DEF run 57 signed off (see runs/).
 
 **Status: release 1.2, both revisions signed off with the record
-(revision A in run 57, revision B in run 60); revision A also passed the
-release bars in a clean clone (run 61), and revision B's release run is
-still to come.** Release 1.2 is one new layout of
+(revision A in run 57, revision B in run 60) and under the release bars in
+a clean clone (revision A in run 61, revision B in run 63).** Release 1.2
+is one new layout of
 both revisions with release 1.1's outline, pins, macro places and flow,
 and four changes:
 
@@ -39,11 +39,15 @@ The bus errors were first made as metal fix 1 on an earlier base of 1.2
 stay in eco/metal_fix1, eco/metal_fix1.mk and tools/eco_map.*, outside the
 build and CI; they run at commit b9bac7d.
 
-**Release 1.1 is the last release with both revisions signed off under the
-release bars** (release note [doc/release_1.1.rst](doc/release_1.1.rst),
-commit 54dc65e; release 1.0 is commit 86f7690, note
-[doc/release_1.0.rst](doc/release_1.0.rst); the repository has no tags).
-Release 1.2's note is [doc/release_1.2.rst](doc/release_1.2.rst). The die
+**Release 1.2 has both revisions signed off under the release bars**
+(release note [doc/release_1.2.rst](doc/release_1.2.rst)). Its release runs
+ran at 17dfcf0 (revision A) and 9ddc023 (revision B), which differ in
+documents only; the later commits change documents, run records, a figure
+script and a comment of the flow, and run 65 rebuilt both final DEFs byte
+for byte at c234a60. Release 1.1 is commit 54dc65e (note
+[doc/release_1.1.rst](doc/release_1.1.rst)) and release 1.0 commit 86f7690
+(note [doc/release_1.0.rst](doc/release_1.0.rst)); the repository has no
+tags. The die
 is fixed at 311.31 x 259.74 um (80,860 um²), as the specification's RTL
 freeze section states. What stays open is listed below.
 
@@ -89,7 +93,7 @@ again against run 60.
 | No unknown control output after reset | four-state simulation | none, RTL and final netlist, both resets at their minimums | none, final netlist | `make reset-x` |
 | Tags 48 to 63 | dropped and counted, no unknown | 68 bad first beats, 129 dropped grants, no unknown output (final netlist) | same netlist logic (proved) | `make bad-tags-gate` |
 | Hand-off models against the flat block | `make views-timing`: models at most 5 ps above flat | passes; on every `clk` port the models read within 4.4 ps of the flat block at SS (`in_valid` setup, the models reading less) and 0.5 ps at FF (1.1: 1.7 and 0.8 ps) | passes, the same (runs 59 and 62) | `make views-timing`, run 59 |
-| Release bars | `signoff run --release` | SIGNOFF PASS, 29 passed, faults 7 of 7, record 20 of 20, in a clean clone (run 61; 1.1: 30 passed, run 46); our own checks 10 of 10 | not run on 1.2 | `make signoff-a SIGNOFF_FLAGS=--release` |
+| Release bars | `signoff run --release` | SIGNOFF PASS, 29 passed, faults 7 of 7, record 20 of 20, in a clean clone (run 61; 1.1: 30 passed, run 46); our own checks 10 of 10 | SIGNOFF PASS, 30 passed, faults 1 of 1, record 20 of 20, frozen 6 of 6, in the same clone (run 63; 1.1: 30 passed, run 46); our own checks 7 of 7 | `make signoff-a SIGNOFF_FLAGS=--release`, `make signoff-b SIGNOFF_FLAGS=--release` |
 
 The bench figures are the sign-off bench check's, from a random start; the
 RTL is the same in both revisions. runs/ has the table of every run that
@@ -124,7 +128,7 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `make cts`, `route`, `eco`, `final`, `gds` | Clock tree, routing, the ECO stage on the routed design, the final database with its DEF, IR estimate and pictures, and the GDS |
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make signoff` | Both revisions in turn. Revision A (`make signoff-a`): every stage to GDS, the whole sign-off command in both modes (it records runs/signoff.csv), and beside it our own checks (floorplan and scan, insertion, outline and SLVT share, scan chains and shift, four-state reset, bad tags in four states, the proof of the final netlist, the proof of the commit tracker's room). Revision B (`make signoff-b`): built from revision A's final database, the sign-off command on its own configuration, its insertion, the proof of its netlist, its scan chains and shift, the four-state reset, and its own port budgets and changed cells |
-| `make release` | `make signoff` with the sign-off command's release bars: its faults that need a layout are planted too, an open item fails, and the figures must agree with runs/signoff.csv, so it follows a `make signoff` whose record has been committed. `make signoff-a SIGNOFF_FLAGS=--release` (or `-b`) runs one revision. Run 46 ran it for release 1.1; on release 1.2 run 61 ran revision A's half |
+| `make release` | `make signoff` with the sign-off command's release bars: its faults that need a layout are planted too, an open item fails, and the figures must agree with runs/signoff.csv, so it follows a `make signoff` whose record has been committed. `make signoff-a SIGNOFF_FLAGS=--release` (or `-b`) runs one revision. Run 46 ran it for release 1.1; on release 1.2 runs 61 and 63 ran revision A's and revision B's halves in one clean clone |
 | `make revb` | Revision B, the ECO script in eco/ on revision A's final database, into build/revb |
 | `make views` | The hand-off views of each revision in build/views/a and build/views/b: database, DEF, GDS, netlist, abstract LEF, pin order, an SDC for each mode, and a timing model and SPEF for SS and FF, each corner in a session of its own (specification, Hand-off views); `make views-timing` times them against the sign-off's port slacks after `make signoff` |
 | `make scan-flush`, `reset-x`, `bad-tags-gate`, `insertion`, `insertion-revb`, `targets`, `revb-targets` | Our own checks one at a time (tb/gate/README.rst) |
@@ -150,10 +154,6 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 
 Nothing is on signoff/pending. These stay open or listed:
 
-- Revision B's release run (`make signoff-b SIGNOFF_FLAGS=--release`, about
-  2.6 hours) has not run on release 1.2. Revision A passed the release bars
-  in a clean clone (run 61), both revisions are signed off with the record
-  (runs 57 and 60), and runs/signoff.csv holds both rows of release 1.2.
 - Revision B's least slack is +19.9 ps at `req_ready` (1.1: +39.8 at
   `in_valid`). Its ECO repairs setup to a 20 ps margin, since its first
   round left `req_ready` at +9.0 ps by the flow's extraction behind two
