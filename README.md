@@ -202,6 +202,10 @@ Nothing is on signoff/pending. These stay open or listed:
   at the macros worked at them, are in the specification, Hold at the
   macros. Those budgets are estimates; the sign-off's setup and hold at the
   macros pass.
+- The GDS rules go by file dates, where every layout stage goes by its
+  inputs' content: after a fresh checkout `make` streams the GDS again from
+  the same DEF (only the GDS header's dates change), and it rewrites the
+  hand-off views from it.
 - Only the functional and scan-shift modes are constrained; a capture mode
   for test patterns would need its own constraints.
 - The duplicates tool lists the port lists that the RTL modules and the
